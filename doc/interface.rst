@@ -1,0 +1,399 @@
+Feeder interface
+================
+
+The feeder takes baseline JPEG restart segments (4:2:0) for up to 64 camera
+streams on a 128-bit AXI4-Stream, decodes their entropy-coded data in
+``NUM_DECODERS`` decode partitions, and writes one vector of 64 BF16 DCT
+coefficients for every 8x8 block to the NPU tensor buffer. Every segment ends
+with exactly one completion. This page gives what you see at the ports of
+``feeder_top`` and of the partition ``decode_part``, fully enough to build a
+model or a testbench from it. Every interface runs on the one clock ``clk``
+and every transfer happens at a rising edge.
+
+Top-level ports
+---------------
+
+``N`` is ``NUM_DECODERS`` (8).
+
+=====================  =====  ========  ===========================================
+Port                   Dir    Width     Function
+=====================  =====  ========  ===========================================
+``clk``                in     1         core clock, 1.111 ns in mission mode
+``rst_n``              in     1         synchronous reset, active low
+``s_axis_tdata``       in     128       ingress data, byte *i* on bits 8i+7 to 8i
+``s_axis_tkeep``       in     16        ingress byte enables
+``s_axis_tlast``       in     1         last beat of a packet
+``s_axis_tvalid``      in     1         ingress valid
+``s_axis_tready``      out    1         ingress ready
+``tbuf_addr``          out    20        tensor line address, in 64-byte lines
+``tbuf_data``          out    512       tensor line, coefficient *c* on bits 16c+15 to 16c
+``tbuf_valid``         out    1         tensor write valid
+``tbuf_ready``         in     1         tensor write ready
+``cpl_valid``          out    1         completion valid
+``cpl_id``             out    16        segment number from the descriptor
+``cpl_stream``         out    6         stream number from the descriptor
+``cpl_status``         out    3         completion status (table below)
+``cpl_ready``          in     1         completion ready
+``scan_en``            in     1         scan shift enable, 0 in mission mode
+``scan_in``            in     8N+8      scan chain inputs
+``scan_out``           out    8N+8      scan chain outputs
+=====================  =====  ========  ===========================================
+
+Every valid/ready pair follows AXI4-Stream rules. A transfer happens at an
+edge where both are high. Once valid is high, the sender holds it and the
+payload steady until the transfer. The feeder never makes ``tbuf_valid`` or
+``cpl_valid`` depend on ``tbuf_ready`` or ``cpl_ready`` in the same cycle.
+
+Ingress packets
+---------------
+
+A packet is a header beat followed by zero or more payload beats; ``tlast``
+marks its last beat. Bytes of a beat are taken in lane order, lane 0 first.
+``tkeep`` must be all ones on every beat except the last payload beat of a
+data packet, where it marks lanes 0 to *k*-1 for a beat of *k* bytes.
+Multi-byte fields are little-endian. Header byte 0 gives the packet kind.
+
+======  ===========  =====================================================
+Kind    Packet       Payload
+======  ===========  =====================================================
+1       table        512 beats (Huffman image) or 4 beats (quantization)
+2       descriptor   none (the header is the whole packet)
+3       data         0 to 4 beats, at most 64 bytes of one segment
+other   unknown      dropped to its last beat
+======  ===========  =====================================================
+
+Table header:
+
+========  ==========================================================
+Byte      Field
+========  ==========================================================
+0         kind, 1
+1         target, 0 for the Huffman image, 1 for a quantization table
+2         quantization slot, 0 to 7 (bits 2 to 0; ignored for target 0)
+3 to 15   zero
+========  ==========================================================
+
+Descriptor header:
+
+========  ==========================================================
+Byte      Field
+========  ==========================================================
+0         kind, 2
+1         tag, 0 to 31 (bits 4 to 0)
+2, 3      segment number, returned in ``cpl_id``
+4         stream number, 0 to 63 (bits 5 to 0)
+5, 6      byte length, 1 to 8,192
+7, 8      MCU count, 1 to 65,535
+9         quantization slots, luma in bits 2 to 0, chroma in bits 6 to 4
+10 to 12  tensor base address in 64-byte lines (bits 19 to 0)
+13 to 15  zero
+========  ==========================================================
+
+Data header:
+
+========  ==========================================================
+Byte      Field
+========  ==========================================================
+0         kind, 3
+1         tag (bits 4 to 0)
+2         bit 0 is set on the segment's last data packet
+3 to 15   zero
+========  ==========================================================
+
+Reserved bits are ignored. A table packet's target other than 0 or 1 makes
+the packet illegal.
+
+Segment data
+------------
+
+A segment is the entropy-coded data of one restart interval of a baseline,
+4:2:0 frame, without its RST marker, with stuffed zero bytes still in. Every
+MCU holds four luma blocks followed by one Cb and one Cr block. Luma blocks use
+Huffman tables 0 (DC) and 1 (AC) and the descriptor's luma quantization slot.
+Chroma blocks use Huffman tables 2 (DC) and 3 (AC) and the chroma slot. Each
+component (Y, Cb, Cr) has its own DC predictor, which is 0 at the start of every
+segment. The DC value is the predictor plus the decoded difference, taken as a
+16-bit two's-complement sum.
+
+Decoding ends when the descriptor's MCU count has been decoded. Fill bits after
+the last code and bytes after the last MCU are ignored. The byte 0xFF followed
+by 0x00 stands for the data byte 0xFF. The byte 0xFF followed by any other byte,
+or standing as the segment's last byte, is a marker: the data ends before it,
+and a code that needs bits at or past the marker ends the segment with status
+``BAD_MARKER``. A code that needs bits past the end of a closed segment ends
+it with status ``SHORT``. A lookup that finds no table entry ends it with
+``BAD_CODE``. Bits beyond the data are read as ones for the lookup itself, so
+that a short final code near the end still decodes.
+
+Huffman image
+-------------
+
+The Huffman image fills both lookup memories of every decoder: 512 lines of
+128 bits. Payload beat *b* of the table packet is line *b*. Lines 0 to 255 are
+the first-level table, and lines 256 to 511 the second-level table. Each line
+is four 32-bit entries, entry *t* on bits 32t+31 to 32t, one for each Huffman
+table *t* (0 luma DC, 1 luma AC, 2 chroma DC, 3 chroma AC).
+
+First level. Line *a* (0 to 255) is looked up with the next 8 bits of the
+segment's data, first bit as the most significant bit of *a*. Entry *t*:
+
+=========  ============================================================
+Bits       Field
+=========  ============================================================
+31         hit: a code of 1 to 8 bits of table *t* is a prefix of *a*
+30         long: *a* is the first 8 bits of a code of 9 to 16 bits
+27 to 24   code length, 1 to 8 (hit only)
+23 to 16   symbol, as in the JPEG DHT segment (hit only)
+others     zero
+=========  ============================================================
+
+An entry with neither bit set means that no code starts with *a*.
+
+Second level. Line 256 + *t* holds ``end[l]`` for table *t*, 16 bits each, for
+*l* = 9 to 16 at bits 16(l-9)+15 to 16(l-9). Line 260 + *t* holds ``offset[l]``
+for *l* = 9 to 16 in the same places. Lines 264 to 511 hold the symbol bytes,
+byte *i* of the symbol store on line 264 + *i*/16, bits 8(i mod 16)+7 to
+8(i mod 16). With ``first[l]`` the canonical value of the first code of length
+*l* (defined also where no code has that length) and ``count[l]`` the number of
+codes of length *l*, ``end[l] = first[l] + count[l]`` and ``offset[l]`` is the
+store index of the first symbol of length *l* minus ``first[l]``, modulo 2^16.
+For a long code, with *v* the next 16 data bits, the code length is the
+smallest *l* in 9 to 16 for which ``v >> (16 - l)`` is less than ``end[l]``,
+and the symbol is store byte ``((v >> (16 - l)) + offset[l]) mod 2^16``. If no
+*l* qualifies, or the index is 3,968 or more, the code is ``BAD_CODE``.
+
+The model's image compiler (model) builds this image from the four DHT tables.
+
+Quantization tables
+-------------------
+
+A quantization table packet carries 64 bytes, byte *k* being the 8-bit value
+for zigzag position *k*, as in a JPEG DQT segment of precision 0.
+
+Coefficients and tensor lines
+-----------------------------
+
+Each block gives 64 coefficients in natural (row-major) order. Coefficient
+*k* in zigzag order is multiplied by quantization value *k* of the block's
+slot, and the exact integer product is rounded to BF16 to nearest, ties to
+even. A zero product is 0x0000. The block is two 64-byte lines: coefficients 0
+to 31 on line ``base + 2j`` and 32 to 63 on line ``base + 2j + 1``, where *j*
+counts the segment's blocks from 0 in decode order (MCU by MCU, Y0 Y1 Y2 Y3 Cb
+Cr) and the sum is modulo 2^20. A segment that ends with an error writes the
+blocks completed before the error and no others.
+
+Completions
+-----------
+
+======  ==============  ============================================================
+Code    Status          Meaning
+======  ==============  ============================================================
+0       ``OK``          every MCU decoded
+1       ``BAD_CODE``    a code matched no table entry
+2       ``BAD_MARKER``  a code needed bits at or past a marker
+3       ``SHORT``       a closed segment's data ran out before its MCU count
+4       ``REJECTED``    the descriptor was refused (cases below)
+5       ``ABORTED``     a later descriptor named this segment's tag while it was live
+6       ``NO_SEGMENT``  a packet that belongs to no segment was dropped
+======  ==============  ============================================================
+
+``cpl_id`` and ``cpl_stream`` carry the descriptor's segment and stream
+numbers, except with ``NO_SEGMENT``, where both are 0 and name no segment. You
+must never retire a segment on a ``NO_SEGMENT`` completion.
+
+A segment's completion follows the acceptance of its last tensor write. The
+order of completions of different segments is free, and so is the order of
+tensor writes of different segments. Lines of one segment are written in
+increasing address order.
+
+Segment life
+------------
+
+A tag is live from its descriptor to its segment's last data packet. A
+segment is open from its first data packet to its last; when the last data
+packet has been accepted the segment is closed. You, as the upstream, must
+keep four rules, which together keep the feeder free of deadlock:
+
+1. At most ``NUM_DECODERS`` segments are open.
+2. Segments open in descriptor order.
+3. At most 24 described segments are not yet open.
+4. A table packet follows only when every segment described before it is
+   closed.
+
+Every data packet but a segment's last must carry a multiple of 16 bytes,
+and only a segment's last data packet may be empty. The
+feeder cannot hold a segment of more than 8,192 bytes, so choose restart
+intervals to fit.
+
+After a reset of the feeder, you must drop the rest of any packet that you
+were sending and start again with a header beat. You must then load the Huffman
+image and every quantization slot that later descriptors name, before the
+first descriptor, and send again every segment that had no completion.
+
+Descriptor queue and dispatch
+-----------------------------
+
+An accepted descriptor waits in a queue of 24 entries. The queue's head is
+dispatched to a decoder that has a free context slot and at least the
+segment's length, rounded up to 16-byte lines, free in its segment ring. Of
+those, the decoder with the most free lines wins, the lowest index on a tie.
+Each decoder's ring is 512 lines. Dispatch reserves the segment's lines at the
+ring's head. Lines return to the ring only in dispatch order, so a segment that
+finishes early is released when every segment dispatched before it on the same
+decoder has finished. A segment has finished when it is both decoded (or ended
+with an error) and closed. A data packet whose segment has not been dispatched
+holds the ingress (``s_axis_tready`` low) until it is.
+
+Tables and their valid flags
+----------------------------
+
+The Huffman image and each of the eight quantization slots has a valid flag.
+Reset clears every flag. A table packet's header clears its target's flag, and
+its last beat sets it when the packet had exactly its payload length. A
+Huffman image packet waits at its header until every dispatched segment has
+finished, then goes to all decoders at once. A quantization packet waits only
+until no dispatched, unfinished segment uses its slot. A table packet that
+arrives while any tag is live breaks rule 4. It is dropped to its last beat, its target stays not valid, and it gives one
+``NO_SEGMENT`` completion. A table packet of the wrong length, or with a
+target other than 0 or 1, is treated the same way.
+
+Error cases
+-----------
+
+Errors never stop the ingress. Each case gives exactly one completion.
+
+==================================================  ==============  ==========================================
+Case                                                Completion      What else happens
+==================================================  ==============  ==========================================
+descriptor length 0 or over 8,192, or MCU count 0   ``REJECTED``    tag marked rejected
+descriptor whose Huffman image or slot is not valid ``REJECTED``    tag marked rejected
+descriptor naming a live tag                        ``REJECTED``    the live segment ends ``ABORTED``
+data packet of a rejected tag                       none            dropped; the tag is freed by its last packet
+data packet of a tag that is not live               ``NO_SEGMENT``  dropped, one completion per packet
+bytes past the descriptor's length                  none            dropped
+unknown packet kind                                 ``NO_SEGMENT``  dropped to its last beat
+illegal table packet                                ``NO_SEGMENT``  dropped, target not valid
+code with no table entry                            ``BAD_CODE``    rest of the segment's data dropped
+marker other than a stuffed zero                    ``BAD_MARKER``  rest of the segment's data dropped
+closed segment runs out before its MCU count        ``SHORT``       none
+==================================================  ==============  ==========================================
+
+When a descriptor names a live tag, the live segment is ended where it
+stands. If it is still in the queue it is never dispatched. If it is
+dispatched, its decoder stops it at its next symbol, or at once if it is not
+the decoder's active segment, and its remaining data packets are dropped as
+those of a rejected tag. It gives one ``ABORTED`` completion after any
+tensor writes it had already made, and the new descriptor gives one
+``REJECTED`` completion.
+
+Reset
+-----
+
+``rst_n`` is sampled at every rising edge. The reset clears every register
+that holds state, discards every segment, table load and completion in flight,
+and clears the table valid flags. Tensor writes and completions that had not
+been transferred are lost. SRAM contents are not cleared and are never read
+before they are written again.
+
+``s_axis_tready`` is low from the first edge after the one at which
+``rst_n`` is sampled low. A beat transferred at that first edge is discarded.
+After ``rst_n`` is sampled high, ``s_axis_tready`` stays low until every
+partition has left reset and returned its link credits; the exact number of
+cycles is given in the table of reset timing below. ``tbuf_valid`` and
+``cpl_valid`` are low from the same edge as ``s_axis_tready`` and until the
+feeder has new output. Any reset width of one cycle or more gives the same
+result: the top logic stays in reset until no beat or credit from before the
+reset can reach it.
+
+Reset timing (cycles counted from the first rising edge at which ``rst_n`` is
+sampled high after a reset):
+
+==============================  ============
+Event                           Cycle
+==============================  ============
+``s_axis_tready`` first high    to be filled from the RTL
+first descriptor accepted       same cycle as ``s_axis_tready``
+==============================  ============
+
+Throughput
+----------
+
+Each decoder retires one symbol every two cycles on codes of up to 8 bits, so
+the bound is 500 symbols per 1,000 cycles per decoder. A code of 9 to 16 bits
+takes more cycles (given with the partition below). The tensor port takes one
+512-bit line a cycle, which equals eight decoders each sending one 128-bit beat
+every two cycles. A block leaves its decoder in eight beats, so blocks of fewer
+than eight symbols are bounded by the tensor port when all eight decoders run.
+
+Decode partition ports
+----------------------
+
+The partition ``decode_part`` is placed ``NUM_DECODERS`` times. Every port is
+on its north edge and registered inside it.
+
+==================  =====  ======  ==================================================
+Port                Dir    Width   Function
+==================  =====  ======  ==================================================
+``clk``             in     1       clock
+``rst_n``           in     1       synchronous reset, active low
+``scan_en``         in     1       scan shift enable
+``scan_in``         in     8       scan chain inputs
+``scan_out``        out    8       scan chain outputs
+``seg_valid``       in     1       link word valid
+``seg_kind``        in     2       link word kind
+``seg_data``        in     32      link word
+``seg_credit``      out    1       one credit returned per link word consumed
+``beat_valid``      out    1       beat valid
+``beat_kind``       out    1       0 coefficient beat, 1 completion
+``beat_addr``       out    20      tensor line address of a coefficient beat
+``beat_data``       out    128     eight coefficients, or the completion record
+``beat_credit``     in     1       one credit returned per beat accepted
+==================  =====  ======  ==================================================
+
+Both links are credit links with no ready signal. A sender holds a credit
+counter that reset clears. After reset each receiver returns its buffer depth
+in credits, one per cycle: the partition returns 16 ``seg_credit`` pulses and
+the tensor writer returns 8 ``beat_credit`` pulses per link. A sender sends a
+word only while it holds a credit and spends one per word.
+
+Link words (``seg_kind``):
+
+====  ===========  ==========================================================
+Kind  Word         ``seg_data``
+====  ===========  ==========================================================
+0     control      bits 31 to 28 give the operation (below)
+1     table data   32 bits of a table load
+2     segment data 4 bytes of segment data, byte 0 on bits 7 to 0
+====  ===========  ==========================================================
+
+Control operations:
+
+====  ===============  ===================================================================
+Op    Name             Fields and following words
+====  ===============  ===================================================================
+0     Huffman load     2,048 table data words follow: word *w* is bits 32(w mod 4)+31 to
+                       32(w mod 4) of image line *w*/4
+1     quantization     bits 2 to 0 slot; 16 table data words follow, word *w* holding
+      load             zigzag bytes 4w to 4w+3
+2     descriptor       bits 5 to 0 context slot, bits 14 to 6 first ring line, bits
+                       27 to 15 byte length minus 1; three more control words follow
+                       with op 3: segment number (bits 15 to 0) and stream (bits 21 to
+                       16); MCU count (bits 15 to 0) and quantization slots (luma bits
+                       18 to 16, chroma bits 22 to 20); tensor base (bits 19 to 0)
+3     descriptor       continuation of op 2 as above
+      word
+4     select           bits 5 to 0 context slot, bits 14 to 6 ring line; the segment data
+                       words that follow fill the ring from that line on, four words a line
+5     close            bits 5 to 0 context slot, bits 19 to 6 bytes delivered; bit 20
+                       set ends the segment as ``ABORTED``
+====  ===============  ===================================================================
+
+Beats (``beat_kind``):
+
+- A coefficient beat carries eight BF16 coefficients, coefficient *c* of the
+  beat on bits 16c+15 to 16c. A tensor line is four consecutive beats with the
+  same ``beat_addr``, the line's coefficients 0 to 7 first.
+- A completion carries the segment number (bits 15 to 0), stream (21 to 16),
+  status (24 to 22), context slot (30 to 25), luma slot (33 to 31) and chroma
+  slot (36 to 34), with zero elsewhere and ``beat_addr`` 0. It follows the
+  segment's last coefficient beat.
