@@ -1,0 +1,219 @@
+Design review
+=============
+
+The plan was reviewed twice from the requirements and the plan alone,
+before design work and again while the first RTL was written. Each row gives
+a failing case that was shown against the plan, its severity, the change that
+followed, and the run or script that covers it. A run named here is a testbench run (tests/cases and the testbench) or a
+script of the flow; the verification page gives which of them have been run
+and what they gave.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With seven decoders, seven segments of 8,192 bytes reserve every ring,
+       24 more descriptors fill the queue, the next descriptor waits at the
+       ingress and the first segment's data is behind it. Nothing moves,
+       though the upstream broke no rule.
+     - serious
+     - A fourth upstream rule: at most 24 described segments are not yet
+       open. A tag is live from its descriptor to its last data packet.
+     - message model; run ``queue_full``
+   * - DR-2
+     - A descriptor of 8,200 bytes is dropped, and its data packet then
+       waits for a dispatch that never comes, holding the ingress. The same
+       happens to data of an undescribed tag.
+     - serious
+     - Rejected tags are marked in the tag map. Their data, and data of tags
+       that are not live, is dropped to the packet's last beat, with one
+       error completion.
+     - message model; run ``errors``
+   * - DR-3
+     - A closed segment holds 39 of its 40 MCUs. Its decoder waits inside
+       an MCU for bytes that never come and starves its other slots. Extra
+       bytes overrun the next reservation. Bad codes and markers hang the
+       same way.
+     - serious
+     - Bytes past the stated length are dropped. The decoder ends a segment
+       with ``SHORT``, ``BAD_CODE`` or ``BAD_MARKER``. A segment finishes
+       only when decoded and closed.
+     - run ``errors``
+   * - DR-4
+     - Four segments of 2,000 bytes share a decoder and the second and
+       fourth finish first. A 3,000-byte segment placed in the two holes
+       overwrites unread bytes of the first.
+     - serious
+     - Each segment buffer is a ring of 16-byte lines, reserved at dispatch
+       and released in dispatch order, mirrored in the scheduler. Data
+       packets other than a segment's last are whole lines.
+     - message model; run ``out_of_order``
+   * - DR-5
+     - A reset 1,000 words into a Huffman image broadcast leaves old and new
+       entries mixed, and segments sent again decode wrongly with status
+       ``OK``. Tables are random after power-up.
+     - serious
+     - Table valid flags in registers, cleared by reset and by a load's
+       header, set by its last beat. Descriptors that need a table that is
+       not valid are rejected.
+     - run ``reset``
+   * - DR-6
+     - Each data packet goes to one 32-bit link, so the ingress carries 32
+       bits a cycle in total, while eight decoders at 10 bits a symbol need
+       40.
+     - serious
+     - Data packets of at most 64 bytes, interleaved by the upstream, and
+       four bundles of staging for each link so that the ingress moves a
+       beat a cycle.
+     - run ``workload`` at 10 or more bits a symbol
+   * - DR-7
+     - Block out reads 64 bits a cycle, so a block takes 16 cycles and an
+       MCU of sparse chroma blocks leaves slower than it decodes.
+     - serious
+     - A written-bit map skips words that were never written, so a sparse
+       block leaves in eight cycles. The specification states that the
+       tensor port bounds blocks of fewer than eight symbols.
+     - run ``sparse`` and its own figure
+   * - DR-8
+     - With equal rows the band under the notch is 6 um tall and cannot
+       hold the scheduler and the writer.
+     - serious
+     - Top logic placed in the channels and the band by unit; strips of up
+       to 14 um at the west and east edges if the density calls for them.
+     - top placement density report; floorplan check in CI
+   * - DR-9
+     - With 5% derates on about 450 ps of unshared tree, OCV adds about
+       45 ps between partitions, so 60 ps of skew in a partition breaks the
+       100 ps limit across the levels.
+     - serious
+     - Skew is the spread of arrivals without derates, which stay in the
+       slack. Aims of 50 ps in a partition and 20 ps between partition pins.
+     - skew script on the flat extracted run
+   * - DR-10
+     - The south macro row leaves 32.6 um for the pin channels of 1,239
+       macro pins, which need about 32 um before halos and straps.
+     - serious
+     - Register files moved to the north half beside dequantize and block
+       out.
+     - partition global route with no overflow
+   * - DR-11
+     - The partition's tree from a north-edge pin to a sink 232 um away
+       takes 250 to 290 ps, over a 230 ps share.
+     - moderate
+     - Insertion shares of 280 ps for each level and 35 ps of margin.
+     - insertion delay script
+   * - DR-12
+     - At about 1.6 W/mm2 with point feeds, the top's own drop reaches 2.7%,
+       over a 2.0% share.
+     - moderate
+     - Shares of 0.5% in the partition and 2.5% at the top; bumps modelled
+       as pads, one of each rail over each south macro row.
+     - sign-off drop analysis at both levels
+   * - DR-13
+     - 24,000 cells with scan and 8 to 24% growth to routing need 56 to 58%
+       of a 20,200 um2 partition.
+     - moderate
+     - Partition planned at about 22,000 um2; 54% is measured on the routed
+       layout.
+     - utilization script
+   * - DR-14
+     - In mode ``func`` the scan outputs are driven by chain ends in eight
+       partitions, whose arrivals spread far beyond the port window.
+     - moderate
+     - Each partition scan output gets a port register at the west edge.
+     - sign-off clock check in ``func``
+   * - DR-15
+     - A reused tag sends an open segment's bytes into another reservation,
+       and two completions with one tag cannot be told apart.
+     - moderate
+     - A descriptor that names a live tag is rejected, and completions carry
+       the 16-bit segment number.
+     - run ``errors``
+   * - DR-16
+     - A dropped table packet leaves later segments decoding with the old
+       tables and status ``OK``.
+     - moderate
+     - The tables that a dropped packet names stay not valid until a legal
+       load.
+     - run ``errors``
+   * - DR-17
+     - If ``tready`` clears from the registered reset, a beat is accepted at
+       the second edge into logic already in reset.
+     - moderate
+     - ``tready`` is cleared straight from the ``rst_n`` port register, and
+       the interface page gives the cycles.
+     - run ``reset``, access in the first cycle after reset
+   * - DR-18
+     - Every quantization table load drains every decoder, though most loads
+       touch slots that no segment uses.
+     - moderate
+     - Each slot counts the dispatched segments that use it, and a load
+       waits only for its slot.
+     - run ``quant_reload``
+   * - DR-19
+     - Gather buffers, link staging and the queue come to about 18,000
+       cells against the top's estimate of 16,000.
+     - moderate
+     - The top's planned size is corrected from the first synthesis, with
+       neither padding nor cut function.
+     - first synthesis cell count, in the plan
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - A dispatched segment with half its data in is followed by a faulty
+       descriptor with the same tag. Marking the tag rejected drops the live
+       segment's remaining packets, so it never closes, never completes,
+       holds its ring space and stops the next Huffman load for good.
+     - serious
+     - The live segment is ended first: never dispatched if it is queued,
+       or closed with an abort bit at its decoder. It gives one ``ABORTED``
+       completion, and the new descriptor one ``REJECTED``.
+     - message model; run ``errors`` (queued and dispatched cases)
+   * - DR-21
+     - A reset three beats into a five-beat data packet. The upstream, not
+       reset, goes on with beat four, which the cleared parser takes for a
+       descriptor; the segment it describes is never closed, so every later
+       table load is dropped and every later segment rejected.
+     - serious
+     - After a feeder reset the upstream drops the rest of any packet it was
+       sending and starts with a header; this is part of the reset sequence
+       in the integration notes.
+     - run ``reset`` at several packet positions
+   * - DR-22
+     - ``rst_n`` is low for one cycle. The writer restarts at once while a
+       far partition, three pipeline stages away, still sends beats and
+       credits for three cycles, which shift the gather buffer by two beats
+       and raise the credit count above the receiver's depth.
+     - serious
+     - The top's reset is stretched until every partition is in reset and
+       no beat or credit from before the reset can arrive.
+     - run ``reset`` with a one-cycle reset under traffic
+   * - DR-23
+     - Errors that belong to no segment (undescribed data, unknown kinds,
+       illegal table packets) must give a completion, but every 16-bit
+       segment number is legal, so the completion looks like a live
+       segment's failure.
+     - moderate
+     - Status ``NO_SEGMENT`` (6), with ``cpl_id`` and ``cpl_stream`` 0 and
+       naming no segment; one completion for each dropped packet.
+     - run ``errors``

@@ -1,0 +1,175 @@
+Feeder plan
+===========
+
+The feeder turns baseline JPEG restart segments (4:2:0) for up to 64 camera
+streams into DCT-coefficient tensors for the NPU of an edge video-analytics
+chip. It sits between the network-on-chip and the NPU tensor buffer, one per
+chip, and does no IDCT. It is built in ASAP7 at 900 MHz (1.111 ns) at the SS
+corner (0.63 V, 100 C) as two levels: ``NUM_DECODERS`` hardened decode
+partitions and the top logic that schedules segments to them and gathers
+their output. The ports and protocols are given in the feeder interface page,
+the units in the decode partition and top logic pages.
+
+Levels and names
+----------------
+
+==============================  =======================================
+Item                            Name
+==============================  =======================================
+top level and its sign-off      ``feeder_top``
+partition and its sign-off      ``decode_part``
+partition instances             ``u_dec0`` to ``u_dec7``
+number of partitions            ``NUM_DECODERS``, 8
+clock port (both levels)        ``clk``
+clocks                          ``core_clk`` in mode ``func`` (1.111 ns),
+                                ``scan_clk`` in mode ``shift`` (10 ns)
+reset                           ``rst_n``, synchronous, active low
+throughput figure               ``symbols_per_kcycle_per_decoder``
+==============================  =======================================
+
+Each partition holds seven SRAM macros, so eight partitions hold 56. The top
+holds none.
+
+Clocks, modes and reset
+-----------------------
+
+There is one clock and nothing asynchronous. Mode ``func`` times every path
+at 1.111 ns with ``scan_en`` held at 0. Mode ``shift`` times every path at
+10 ns with ``scan_en`` free, so that both the shift paths and the change of
+``scan_en`` between shift and capture are timed. Setup uncertainty is 35 ps
+and hold uncertainty 8 ps in both modes. Timing adds 5% on-chip variation
+early and late, and 10% on the SRAMs, whose only timing view is typical, so
+every SRAM figure is an estimate.
+
+``rst_n`` is registered at the west edge. The top's own reset is stretched
+and carried to every partition through a pipeline of registers, and each
+partition registers it again at its north edge. ``s_axis_tready`` is cleared
+straight from the ``rst_n`` port register and stays low until every partition
+has returned its link credits. The feeder interface page, section Reset, gives
+the cycles.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan with mux-D scan flops (ASAP7 ``SDFH*``, which have only an
+inverted output and no asynchronous reset, so every reset is synchronous).
+Each partition has 8 chains and the top has 8 of its own. All 72 chains reach
+top ports: the top's chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, and
+partition *i* on bits 8i+15 to 8i+8. Each partition scan output passes through
+a port register at the west edge before its top port, so that in mode
+``func`` the scan outputs leave from registers beside their pins. Flops are
+swapped for scan flops after the floorplan and stitched by location after
+global placement. Clock gates are ASAP7 ``ICG`` cells behind a wrapper, with
+their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Partition. The partition is a rectangle of about 122 by 180 um (aspect 1.48),
+with every port on its north edge on M5. Its seven macros take 7,690 um2: four
+``fakeram_256x128`` of 16.7 by 84 um, one ``fakeram7_64x256`` of 33.3 by
+46.8 um, one ``fakeregfile_64x64`` of 8.4 by 28 um and one
+``fakeregfile_128x64`` of 8.4 by 33.6 um. The four 256x128 macros stand in
+two columns against the west and east edges, two each, mirrored so that their
+pins face the core. The lookup pair stands in the north half beside the
+symbol loop, and the segment buffer pair in the south half beside fetch. The
+context RAM stands along the south edge between the columns. The two register
+files stand in the north half beside dequantize and block out, which leaves
+the south row room for its pin channels. Utilization counts cells and macros
+over the core on the routed partition and must come to 54%. The outline
+allows for scan flops and for 8 to 24% growth from the scan netlist to
+routing. Partitions route on M1 to M5 and bring their supply straps out on
+M5.
+
+Top. The top is an L inside a box of about 666 by 380 um (1.75 to 1). Its
+northeast corner, 40% of the width and half the height, belongs to the NPU
+tensor buffer, and nothing of the feeder is placed or routed there. The
+partitions stand in a grid of five columns and two rows, without the two
+northeast cells. The bottom row holds five partitions in orientation R0 with
+their ports facing north, and the top row three in orientation MX with their
+ports facing south, so that every port edge faces one horizontal middle line.
+Every channel between partitions, the middle one included, is at most 12 um
+wide. The band between the two eastern bottom partitions and the notch is
+about 6 um tall. Its north edge is the notch's inner edge, where the tensor
+and completion ports sit. Ingress, reset and scan pins sit on the west edge
+near the middle line, and the clock port at the middle of the south edge. The
+top logic lives in the channels and the band: the ingress and scheduler in
+the west half of the middle channel, link staging beside each partition's
+pins, and the tensor writer between bottom-row columns 3, 4 and 5 and in the
+band. Strips of up to 14 um along the west edge and the east edge under the
+notch can be added if the top logic's density there is too high. The top
+routes signals up to M7 and crosses the partitions on M6 and M7. M8 and M9
+carry the top's power mesh.
+
+The box follows from the partition: five columns of 122 um and four channels
+of 12 um come to 658 um, and two rows of 180 um with the middle channel come
+to 372 um, before edge margins.
+
+Clock distribution
+------------------
+
+The clock comes from the chip spine at the middle of the south edge. It rises
+over the middle bottom partition on M7 to a root buffer in the middle channel,
+then runs east and west along the middle line to the eight partition clock
+pins at the middle of each partition's port edge, and to the top's registers.
+Each arm end is about 270 um of trunk from the root. Inside a partition the
+SRAM clock pins hang on the same leaf level as the registers that they
+exchange data with, because the symbol loop starts and ends at the lookup
+macro's clock pin: a gap between macro and flop arrivals lands on the
+partition's worst path for setup and hold alike.
+
+Budgets
+-------
+
+=====================================  ===================================================
+Item                                   Budget
+=====================================  ===================================================
+symbol loop, first cycle               macro clock-to-output about 240 ps (derated) and
+                                       about 200 ps of entry select and shift decode
+symbol loop, second cycle              about 180 ps of window shift and 55 ps macro setup
+lookup macro against loop registers    clock arrivals within 15 ps at every corner
+partition ports                        registered inside; 700 ps outside and 376 ps inside
+                                       of the 1,076 ps that uncertainty leaves
+ingress ports                          555 ps outside (distant router)
+tensor and completion ports            445 ps outside (adjacent NPU)
+insertion delay                        at most 595 ps at every register and SRAM clock pin:
+                                       280 ps in the partition, 280 ps at the top to the
+                                       partition pins, 35 ps of margin
+skew                                   80 ps in a partition (aim 50), 100 ps across both
+                                       levels (partition pins within 20 ps of each other),
+                                       as the spread of arrivals without derates
+hold                                   closed at SS and FF; hold buffers under 10% of cell
+                                       area in a partition and 8% at the top
+threshold voltage                      LVT first, SLVT where repair needs it, at most 28%
+                                       of cells
+static IR drop                         3% per rail: 0.5% in the partition, 2.5% at the top;
+                                       4 mW for each 256x128 and 64x256 macro, 2 mW for each
+                                       register file
+=====================================  ===================================================
+
+The partition port budget splits the 1,076 ps that the setup uncertainty
+leaves. Inside, a port buffer, a short wire and a register's setup or
+clock-to-output take about 150 ps at SS with derates, which leaves margin in
+376 ps. Outside, 700 ps carries a top register's clock-to-output (about
+70 ps), up to 450 um of buffered link wire (about 300 ps), the 100 ps of skew
+allowed across the levels, and about 230 ps of top logic. In mode ``shift``
+every port has 4 ns of the 10 ns period.
+
+Sizes
+-----
+
+The partition was planned at 24,000 cells and the top at 16,000, which with
+eight partitions gives 208,000. The locked sign-off limits state 48,000 cells
+for the partition and 32,000 for the top, twice the requirements' estimates.
+The counts of the first synthesis, the choice of ``NUM_DECODERS`` within 6 to
+8 and the corrected sizes are recorded in the run records.
+
+Verification
+------------
+
+The feeder interface page is the specification that the reference model in
+model/ and the testbench in tb/ are written from. Two Murphi models in
+protocol/ check the message protocol and the context manager's save and
+restore pipeline. The verification page gives the model, the test cases, the
+testbench runs and their results. Sign-off is the installed ``signoff``
+command, configured in signoff/ for ``decode_part`` and ``feeder_top``.
