@@ -121,9 +121,18 @@ by 0x00 stands for the data byte 0xFF. The byte 0xFF followed by any other byte,
 or standing as the segment's last byte, is a marker: the data ends before it,
 and a code that needs bits at or past the marker ends the segment with status
 ``BAD_MARKER``. A code that needs bits past the end of a closed segment ends
-it with status ``SHORT``. A lookup that finds no table entry ends it with
-``BAD_CODE``. Bits beyond the data are read as ones for the lookup itself, so
-that a short final code near the end still decodes.
+it with status ``SHORT``. Bits beyond the data are read as ones for the lookup
+itself, so that a short final code near the end still decodes. A lookup that
+finds no table entry ends the segment with ``BAD_CODE`` when every bit that
+decided the miss lies within the data. The deciding bits are the 8 bits of a
+first-level miss, the *l* bits of a long code whose store index is out of
+range, and 16 bits when no length qualifies. When some of them lie past the
+data, the miss ends the segment as ``SHORT``, or ``BAD_MARKER`` when the data
+ended at a marker, because no JPEG table has an all-ones code. A DC size over
+11, an AC symbol of size 0 other than EOB (0x00) and ZRL (0xF0), an AC size
+over 10, a coefficient whose run passes position 63 and a ZRL that passes
+position 63 are also ``BAD_CODE``. A segment whose MCUs are all decoded ends
+``OK`` even if it was closed with fewer bytes than its stated length.
 
 Huffman image
 -------------
@@ -204,7 +213,9 @@ must never retire a segment on a ``NO_SEGMENT`` completion.
 A segment's completion follows the acceptance of its last tensor write. The
 order of completions of different segments is free, and so is the order of
 tensor writes of different segments. Lines of one segment are written in
-increasing address order.
+block order, so the address increases by one a line and wraps from 0xFFFFF to
+0. A segment that ends ``ABORTED`` while it was being decoded writes a prefix
+of whole blocks whose length depends on timing.
 
 Segment life
 ------------
@@ -284,7 +295,11 @@ dispatched, its decoder stops it at its next symbol, or at once if it is not
 the decoder's active segment, and its remaining data packets are dropped as
 those of a rejected tag. It gives one ``ABORTED`` completion after any
 tensor writes it had already made, and the new descriptor gives one
-``REJECTED`` completion.
+``REJECTED`` completion. A descriptor that is faulty in more than one way
+still gives one ``REJECTED`` completion, and ends a live segment of its tag as
+above. A descriptor that names a rejected tag before that tag's last data
+packet gives one ``REJECTED`` completion, and no segment is aborted. A
+rejected tag is live for the table packet rule until its last data packet.
 
 Reset
 -----

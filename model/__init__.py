@@ -1,0 +1,1 @@
+"""Feeder reference model and test case generator"""
