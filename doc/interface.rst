@@ -128,10 +128,12 @@ decided the miss lies within the data. The deciding bits are the 8 bits of a
 first-level miss, the *l* bits of a long code whose store index is out of
 range, and 16 bits when no length qualifies. When some of them lie past the
 data, the miss ends the segment as ``SHORT``, or ``BAD_MARKER`` when the data
-ended at a marker, because no JPEG table has an all-ones code. A DC size over
-11, an AC symbol of size 0 other than EOB (0x00) and ZRL (0xF0), an AC size
-over 10, a coefficient whose run passes position 63 and a ZRL that passes
-position 63 are also ``BAD_CODE``. A segment whose MCUs are all decoded ends
+ended at a marker, because no JPEG table has an all-ones code. An AC symbol of
+size 0 other than ZRL (0xF0) ends the block as EOB does, and a ZRL that
+reaches position 64 ends it too. A magnitude size over 11, a ZRL that passes
+position 64 and a coefficient whose run passes position 63 are also
+``BAD_CODE``. A segment that has ended with a decode error but is not yet
+closed, and is then aborted by a later descriptor, ends ``ABORTED``. A segment whose MCUs are all decoded ends
 ``OK`` even if it was closed with fewer bytes than its stated length.
 
 Huffman image

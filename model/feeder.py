@@ -248,16 +248,17 @@ def decode_segment(data, image, mcus, closed=True):
                 while k < 64:
                     length, found = symbol(ac_table)
                     run, size = found >> 4, found & 0xF
-                    if found == EOB:
-                        count(length, 0)
-                        break
                     if found == ZRL:
                         count(length, 0)
                         k += 16
-                        if k > 63:
+                        if k > 64:
                             raise _BadCode
                         continue
-                    if size == 0 or size > 10:
+                    if size == 0:
+                        # Any other symbol of size 0 ends the block as EOB does
+                        count(length, 0)
+                        break
+                    if size > 11:
                         raise _BadCode
                     k += run
                     if k > 63:
