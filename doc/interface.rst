@@ -328,7 +328,7 @@ sampled high after a reset):
 ==============================  ============
 Event                           Cycle
 ==============================  ============
-``s_axis_tready`` first high    to be filled from the RTL
+``s_axis_tready`` first high    28
 first descriptor accepted       same cycle as ``s_axis_tready``
 ==============================  ============
 

@@ -203,11 +203,11 @@ module block_out (
     assign done_release = out_valid && out_kind == BEAT_COMPLETION;
 
     // Queue checks
-    credits_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    credits_within_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         credits <= 4'(BEAT_CREDITS));
-    ready_within_ring: assert property (@(posedge clk) disable iff (!rst_n)
+    ready_within_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         blocks_ready <= 4'd8);
-    one_completion_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
+    one_completion_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         segment_done |-> !completion_pending);
 
 endmodule

@@ -429,9 +429,9 @@ module decode_engine
     );
 
     // Check the receiver's fields
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         desc_valid |-> desc_length != 14'd0 && desc_length <= 14'(SEGMENT_BYTES_MAX));
-    assert property (@(posedge clk) disable iff (!rst_n) close_valid |-> close_bytes <= 14'(SEGMENT_BYTES_MAX));
-    assert property (@(posedge clk) disable iff (!rst_n) table_valid |-> !active_valid);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) close_valid |-> close_bytes <= 14'(SEGMENT_BYTES_MAX));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) table_valid |-> !active_valid);
 
 endmodule

@@ -363,11 +363,11 @@ module dequantize (
     assign segment_done  = write_done;
 
     // Intake checks
-    taken_within_ring: assert property (@(posedge clk) disable iff (!rst_n)
+    taken_within_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         buffers_taken <= 4'd8);
-    release_only_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    release_only_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         block_release |-> buffers_taken != 4'd0);
-    done_release_only_busy: assert property (@(posedge clk) disable iff (!rst_n)
+    done_release_only_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         done_release |-> done_busy);
 
 endmodule

@@ -312,7 +312,7 @@ module link_receiver (
     end
 
     // Link checks
-    owed_within_credits: assert property (@(posedge clk) disable iff (!rst_n)
+    owed_within_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         credits_owed <= 5'(LINK_CREDITS));
 
 endmodule

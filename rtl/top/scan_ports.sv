@@ -1,0 +1,21 @@
+// Scan output port registers
+
+module scan_ports #(
+    parameter int NUM_DECODERS = 8
+) (
+    input  logic                      clk,
+    input  logic [8*NUM_DECODERS-1:0] part_scan_out,
+    output logic [8*NUM_DECODERS+7:0] scan_out
+);
+
+    logic [8*NUM_DECODERS-1:0] part_scan_q;
+
+    // Register the partition chains beside their west-edge pins
+    always_ff @(posedge clk) begin
+        part_scan_q <= part_scan_out;
+    end
+
+    // The top's own chain outputs are stitched in by the flow
+    assign scan_out = {part_scan_q, 8'd0};
+
+endmodule

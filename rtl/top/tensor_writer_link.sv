@@ -1,0 +1,271 @@
+// Tensor writer link gather
+
+module tensor_writer_link
+    import feeder_pkg::*;
+(
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    // Beat link from one partition
+    input  logic         beat_valid,
+    input  logic         beat_kind,
+    input  logic [19:0]  beat_addr,
+    input  logic [127:0] beat_data,
+    output logic         beat_credit,
+
+    // Lines toward the tensor port
+    output logic         line_request,
+    output logic         line_slot,
+    input  logic         line_selected,
+    input  logic [1:0]   line_select,
+    input  logic         line_pop,
+    input  logic         line_accepted,
+    output logic [511:0] line_data,
+    output logic [19:0]  line_addr,
+
+    // Completions toward the completion port
+    output logic         completion_request,
+    output logic [36:0]  completion_record,
+    input  logic         completion_pop
+);
+
+    localparam int SLOTS = 2;
+    localparam int LINE_BEATS = 4;
+    localparam int COMPLETION_DEPTH = BEAT_CREDITS;
+
+    logic         in_valid;
+    logic         in_line_end;
+    logic         in_kind;
+    logic [19:0]  in_addr;
+    logic [127:0] in_data;
+
+    logic             coefficient_write;
+    logic             completion_eligible;
+    logic             completion_write;
+    logic             line_done;
+    logic             write_slot;
+    logic [1:0]       write_beat;
+    logic [SLOTS-1:0] slot_full;
+    logic [SLOTS-1:0] slot_ready;
+    logic             head_slot;
+    logic [1:0]       lines_outstanding;
+
+    logic [511:0] slot_data [SLOTS];
+    logic [19:0]  slot_addr [SLOTS];
+
+    logic [3:0] credit_count;
+    logic [3:0] credit_total;
+
+    logic [2:0]  completion_write_ptr;
+    logic [2:0]  completion_read_ptr;
+    logic [3:0]  completion_count;
+    logic [36:0] completion_store [COMPLETION_DEPTH];
+    logic [1:0]  lines_ahead [COMPLETION_DEPTH];
+
+    // Input register
+    // in_line_end marks the last beat of a line one stage early, which keeps the
+    // beat decode off the path into the line arbiter.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            in_valid <= 1'b0;
+            in_line_end <= 1'b0;
+        end else begin
+            in_valid <= beat_valid;
+            in_line_end <= beat_valid
+                && (beat_kind == BEAT_COEFFICIENTS)
+                && ((write_beat + 2'(coefficient_write)) == 2'(LINE_BEATS - 1));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        in_kind <= beat_kind;
+        in_addr <= beat_addr;
+        in_data <= beat_data;
+    end
+
+    assign coefficient_write = in_valid && (in_kind == BEAT_COEFFICIENTS);
+    assign completion_write = in_valid && (in_kind == BEAT_COMPLETION);
+    assign line_done = in_line_end;
+
+    // Gather beats into two line slots
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        for (genvar beat = 0; beat < LINE_BEATS; beat++) begin : g_beat
+            logic         beat_clk;
+            logic         beat_enable;
+            logic [127:0] beat_value;
+
+            assign beat_enable = coefficient_write
+                && (write_slot == 1'(slot))
+                && (write_beat == 2'(beat));
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (beat_enable),
+                .test_enable (scan_en),
+                .gated_clk   (beat_clk)
+            );
+
+            always_ff @(posedge beat_clk) begin
+                beat_value <= in_data;
+            end
+
+            assign slot_data[slot][128*beat +: 128] = beat_value;
+
+            // Take the line address with its first beat
+            if (beat == 0) begin : g_addr
+                logic [19:0] addr_value;
+
+                always_ff @(posedge beat_clk) begin
+                    addr_value <= in_addr;
+                end
+
+                assign slot_addr[slot] = addr_value;
+            end
+        end
+    end
+
+    // Write position and slot states
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            write_slot <= 1'b0;
+            write_beat <= 2'd0;
+            head_slot <= 1'b0;
+            slot_full <= '0;
+            lines_outstanding <= 2'd0;
+        end else begin
+            if (coefficient_write) begin
+                write_beat <= write_beat + 2'd1;
+            end
+            if (line_done) begin
+                write_slot <= !write_slot;
+                slot_full[write_slot] <= 1'b1;
+            end
+            if (line_pop) begin
+                head_slot <= !head_slot;
+                slot_full[head_slot] <= 1'b0;
+            end
+            lines_outstanding <= lines_outstanding + 2'(line_done) - 2'(line_accepted);
+        end
+    end
+
+    // Offer the oldest line that is not already on its way out
+    // A line counts as ready while its last beat is being written, because the
+    // line multiplexer reads it only in the cycle after selection.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_ready
+        assign slot_ready[slot] = slot_full[slot] || (line_done && (write_slot == 1'(slot)));
+    end
+
+    always_comb begin
+        line_slot = head_slot;
+        line_request = slot_ready[head_slot];
+        if (line_pop && line_selected) begin
+            line_request = 1'b0;
+        end else if (line_pop || line_selected) begin
+            line_slot = !head_slot;
+            line_request = slot_ready[!head_slot];
+        end
+    end
+
+    assign line_data = ({512{line_select[0]}} & slot_data[0])
+        | ({512{line_select[1]}} & slot_data[1]);
+    assign line_addr = ({20{line_select[0]}} & slot_addr[0])
+        | ({20{line_select[1]}} & slot_addr[1]);
+
+    // Completion queue
+    for (genvar entry = 0; entry < COMPLETION_DEPTH; entry++) begin : g_completion
+        logic        entry_clk;
+        logic        entry_write;
+        logic [36:0] record;
+        logic [1:0]  ahead;
+
+        assign entry_write = completion_write && (completion_write_ptr == 3'(entry));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_write),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            record <= in_data[36:0];
+        end
+
+        // Count down the lines that must leave before this completion
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                ahead <= 2'd0;
+            end else if (entry_write) begin
+                ahead <= lines_outstanding - 2'(line_accepted);
+            end else if (line_accepted && (ahead != 2'd0)) begin
+                ahead <= ahead - 2'd1;
+            end
+        end
+
+        assign completion_store[entry] = record;
+        assign lines_ahead[entry] = ahead;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            completion_write_ptr <= 3'd0;
+            completion_read_ptr <= 3'd0;
+            completion_count <= 4'd0;
+        end else begin
+            if (completion_write) begin
+                completion_write_ptr <= completion_write_ptr + 3'd1;
+            end
+            if (completion_pop) begin
+                completion_read_ptr <= completion_read_ptr + 3'd1;
+            end
+            completion_count <= completion_count + 4'(completion_write) - 4'(completion_pop);
+        end
+    end
+
+    // Register the request, and drop it while the head is being taken
+    assign completion_eligible = (completion_count != 4'd0)
+        && (lines_ahead[completion_read_ptr] == 2'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            completion_request <= 1'b0;
+        end else begin
+            completion_request <= completion_eligible && !completion_pop;
+        end
+    end
+
+    assign completion_record = completion_store[completion_read_ptr];
+
+    // Return credits one a cycle, eight after reset
+    assign credit_total = credit_count
+        + (line_pop ? 4'(LINE_BEATS) : 4'd0)
+        + 4'(completion_pop);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credit_count <= 4'(BEAT_CREDITS);
+            beat_credit <= 1'b0;
+        end else begin
+            credit_count <= credit_total - 4'(credit_total != 4'd0);
+            beat_credit <= (credit_total != 4'd0);
+        end
+    end
+
+    // Link rules
+    line_end_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        line_done == (coefficient_write && (write_beat == 2'(LINE_BEATS - 1))));
+    beat_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        coefficient_write |-> !slot_full[write_slot]);
+    line_address_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (coefficient_write && (write_beat != 2'd0)) |-> (in_addr == slot_addr[write_slot]));
+    completion_on_line_boundary: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        completion_write |-> (write_beat == 2'd0));
+    completion_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        completion_write |-> (completion_count < 4'(COMPLETION_DEPTH)));
+    credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        credit_count <= 4'(BEAT_CREDITS));
+    lines_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (line_done && !line_accepted) |-> (lines_outstanding != 2'd3));
+
+endmodule
