@@ -248,8 +248,11 @@ Descriptor queue and dispatch
 
 An accepted descriptor waits in a queue of 24 entries. The queue's head is
 dispatched to a decoder that has a free context slot and at least the
-segment's length, rounded up to 16-byte lines, free in its segment ring. Of
-those, the decoder with the most free lines wins, the lowest index on a tie.
+segment's length, rounded up to 16-byte lines, free in its segment ring. A
+decoder also holds at most four segments that have not been released, and its
+context slots are handed out in order. Of the decoders that qualify, the one
+with the most free lines wins, the lowest index on a tie. The choice reads
+free line counts that are three cycles old, which only delays a dispatch.
 Each decoder's ring is 512 lines. Dispatch reserves the segment's lines at the
 ring's head. Lines return to the ring only in dispatch order, so a segment that
 finishes early is released when every segment dispatched before it on the same
@@ -273,26 +276,38 @@ target other than 0 or 1, is treated the same way.
 Error cases
 -----------
 
-Errors never stop the ingress. Each case gives exactly one completion.
+Errors never stop the ingress. Every descriptor, and every dropped packet that
+belongs to no segment, gives exactly one completion.
 
-==================================================  ==============  ==========================================
-Case                                                Completion      What else happens
-==================================================  ==============  ==========================================
-descriptor length 0 or over 8,192, or MCU count 0   ``REJECTED``    tag marked rejected
-descriptor whose Huffman image or slot is not valid ``REJECTED``    tag marked rejected
-descriptor naming a live tag                        ``REJECTED``    the live segment ends ``ABORTED``
-data packet of a rejected tag                       none            dropped; the tag is freed by its last packet
-data packet of a tag that is not live               ``NO_SEGMENT``  dropped, one completion per packet
-bytes past the descriptor's length                  none            dropped
-unknown packet kind                                 ``NO_SEGMENT``  dropped to its last beat
-illegal table packet                                ``NO_SEGMENT``  dropped, target not valid
-code with no table entry                            ``BAD_CODE``    rest of the segment's data dropped
-marker other than a stuffed zero                    ``BAD_MARKER``  rest of the segment's data dropped
-closed segment runs out before its MCU count        ``SHORT``       none
-==================================================  ==============  ==========================================
+====================================================  ==============  ============================================
+Case                                                  Completion      What else happens
+====================================================  ==============  ============================================
+descriptor length 0 or over 8,192, or MCU count 0     ``REJECTED``    tag marked rejected
+descriptor whose Huffman image or slot is not valid   ``REJECTED``    tag marked rejected
+descriptor naming a live tag                          ``REJECTED``    the live segment ends ``ABORTED``
+data packet of a rejected tag                         none            dropped; the tag is freed by its last packet
+data packet of a tag that is not live                 ``NO_SEGMENT``  dropped, one completion per packet
+bytes past the descriptor's length                    none            dropped
+unknown packet kind                                   ``NO_SEGMENT``  dropped to its last beat
+illegal table packet                                  ``NO_SEGMENT``  dropped, target not valid
+code with no table entry                              ``BAD_CODE``    rest of the segment's data dropped
+marker other than a stuffed zero                      ``BAD_MARKER``  rest of the segment's data dropped
+closed segment runs out before its MCU count          ``SHORT``       none
+====================================================  ==============  ============================================
+
+Some more cases are settled as follows. ``tkeep`` is read only on a data
+packet's last beat. A table beat that is not fully kept makes its packet the
+wrong length. A table packet that is too short is completed with zero words
+before its ``NO_SEGMENT`` completion, and the extra beats of one that is too
+long are dropped. Extra beats after a descriptor are dropped without a
+completion, and an empty data packet that is not a segment's last does
+nothing. A descriptor that meets a full queue waits, which happens only when
+rule 3 is broken. A segment whose luma and chroma slots are equal counts twice
+against that slot.
 
 When a descriptor names a live tag, the live segment is ended where it
-stands. If it is still in the queue it is never dispatched. If it is
+stands. If it is still in the queue it is never dispatched, and its
+``ABORTED`` completion is given when its entry reaches the head of the queue. If it is
 dispatched, its decoder stops it at its next symbol, or at once if it is not
 the decoder's active segment, and its remaining data packets are dropped as
 those of a rejected tag. It gives one ``ABORTED`` completion after any
@@ -312,8 +327,9 @@ and clears the table valid flags. Tensor writes and completions that had not
 been transferred are lost. SRAM contents are not cleared and are never read
 before they are written again.
 
-``s_axis_tready`` is low from the first edge after the one at which
-``rst_n`` is sampled low. A beat transferred at that first edge is discarded.
+``s_axis_tready`` falls just after the first edge at which ``rst_n`` is
+sampled low, so no beat is transferred at a later edge of the reset. A beat
+transferred at that sampling edge is discarded.
 After ``rst_n`` is sampled high, ``s_axis_tready`` stays low until every
 partition has left reset and returned its link credits; the exact number of
 cycles is given in the table of reset timing below. ``tbuf_valid`` and
@@ -375,13 +391,13 @@ word only while it holds a credit and spends one per word.
 
 Link words (``seg_kind``):
 
-====  ===========  ==========================================================
-Kind  Word         ``seg_data``
-====  ===========  ==========================================================
-0     control      bits 31 to 28 give the operation (below)
-1     table data   32 bits of a table load
-2     segment data 4 bytes of segment data, byte 0 on bits 7 to 0
-====  ===========  ==========================================================
+====  ============  ==========================================================
+Kind  Word          ``seg_data``
+====  ============  ==========================================================
+0     control       bits 31 to 28 give the operation (below)
+1     table data    32 bits of a table load
+2     segment data  4 bytes of segment data, byte 0 on bits 7 to 0
+====  ============  ==========================================================
 
 Control operations:
 
@@ -410,6 +426,7 @@ Beats (``beat_kind``):
 - A coefficient beat carries eight BF16 coefficients, coefficient *c* of the
   beat on bits 16c+15 to 16c. A tensor line is four consecutive beats with the
   same ``beat_addr``, the line's coefficients 0 to 7 first.
+- A partition sends whole lines and sends a completion only between lines.
 - A completion carries the segment number (bits 15 to 0), stream (21 to 16),
   status (24 to 22), context slot (30 to 25), luma slot (33 to 31) and chroma
   slot (36 to 34), with zero elsewhere and ``beat_addr`` 0. It follows the
