@@ -1,0 +1,82 @@
+# Synthesis, layout and equivalence commands
+
+PIN := taskset -c $(CPUS)
+PNR := $(PIN) laypnr -exit -no_splash -threads $(THREADS)
+COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl
+
+# Four-state simulation for the project's own checks; the script fills in the fields
+FOUR_STATE_SIM := $(PIN) poppy sim -f {files} --top {top} {plusargs}
+export FOUR_STATE_SIM
+
+# Synthesis of a level: $(1) top, $(2) build folder, $(3) sources, $(4) constraints, $(5) black boxes
+define synthesize
+	@mkdir -p $(2)/synth
+	@printf '%s\n' $(3) >$(2)/synth/files.txt
+	@rm -rf $(2)/synth/stages
+	@echo "synthesis: $(1)"
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_FILES=$(2)/synth/files.txt SYNTH_SDC=$(4) \
+		SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX='$(5)' \
+		$(PIN) gatesyn tools/synth.tcl >$(2)/synth/synth.log 2>&1 \
+		|| { tail -30 $(2)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-2]|OUT-0|Error" $(2)/synth/synth.log || true
+endef
+
+# Partition synthesis
+$(PART_BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(PART_FILES) constraints/$(PART).sdc tools/synth.tcl flow/common/kit.tcl,$(PART_FILES))
+
+$(PART_BUILD)/synth/$(PART).v: $(PART_BUILD)/synth/inputs.sha
+	$(call synthesize,$(PART),$(PART_BUILD),$(PART_FILES),constraints/$(PART).sdc,)
+
+# Top synthesis, with the partitions as black boxes
+$(TOP_BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(TOP_FILES) constraints/$(TOP).sdc tools/synth.tcl flow/common/kit.tcl,$(TOP_FILES))
+
+$(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha
+	$(call synthesize,$(TOP),$(TOP_BUILD),$(TOP_FILES),constraints/$(TOP).sdc,$(PART))
+
+# Partition layout stages, each from the database of the one before
+part_input_1_floorplan := $(PART_BUILD)/synth/$(PART).v
+part_input_2_grid := $(PART_BUILD)/1_floorplan.odb
+part_input_3_pins := $(PART_BUILD)/2_grid.odb
+part_input_4_scan := $(PART_BUILD)/3_pins.odb
+part_input_5_place := $(PART_BUILD)/4_scan.odb
+part_input_6_stitch := $(PART_BUILD)/5_place.odb
+part_input_7_report := $(PART_BUILD)/6_stitch.odb
+
+PART_STAGES := 1_floorplan 2_grid 3_pins 4_scan 5_place 6_stitch
+
+$(patsubst %,$(PART_BUILD)/%.sha,$(PART_STAGES) 7_report): $(PART_BUILD)/%.sha: FORCE $$(part_input_$$*)
+	$(call stamp,flow/$(PART)/$*.tcl flow/$(PART)/settings.tcl $(COMMON_TCL) constraints/$(PART).sdc $(part_input_$*),$*)
+
+$(patsubst %,$(PART_BUILD)/%.odb,$(PART_STAGES)): $(PART_BUILD)/%.odb: $(PART_BUILD)/%.sha
+	@echo "layout: $(PART) $*"
+	@$(PNR) flow/$(PART)/$*.tcl >$(PART_BUILD)/$*.log 2>&1 || { tail -30 $(PART_BUILD)/$*.log; exit 1; }
+	@grep -E "^(scan|timing|floorplan):" $(PART_BUILD)/$*.log || true
+
+$(PART_BUILD)/$(PART).def $(PART_BUILD)/$(PART)_placed.v: $(PART_BUILD)/6_stitch.odb
+$(PART_BUILD)/$(PART).lef: $(PART_BUILD)/3_pins.odb
+
+$(PART_BUILD)/reports/placed_timing_func.rpt: $(PART_BUILD)/7_report.sha
+	@echo "layout: $(PART) 7_report"
+	@$(PNR) flow/$(PART)/7_report.tcl >$(PART_BUILD)/7_report.log 2>&1 || { tail -30 $(PART_BUILD)/7_report.log; exit 1; }
+	@grep -E "^timing:" $(PART_BUILD)/7_report.log
+
+# Timing views of the placed partition, one corner a session, from constraints without the port driver
+PART_VIEWS := SS:slow TT:typical FF:fast
+
+$(PART_BUILD)/8_views.sha: FORCE $(PART_BUILD)/6_stitch.odb
+	$(call stamp,flow/$(PART)/8_views.tcl flow/$(PART)/settings.tcl $(COMMON_TCL) constraints/$(PART).sdc $(PART_BUILD)/6_stitch.odb,8_views)
+
+$(foreach view,$(PART_VIEWS),$(PART_BUILD)/$(PART)_$(lastword $(subst :, ,$(view))).lib) &: $(PART_BUILD)/8_views.sha
+	@for view in $(PART_VIEWS); do \
+		corner=$${view%%:*}; \
+		echo "layout: $(PART) 8_views $$corner"; \
+		VIEW_CORNER=$$corner TIMING_VIEW=1 $(PNR) flow/$(PART)/8_views.tcl >$(PART_BUILD)/8_views_$$corner.log 2>&1 \
+			|| { tail -30 $(PART_BUILD)/8_views_$$corner.log; exit 1; }; \
+		grep -E "^views:" $(PART_BUILD)/8_views_$$corner.log; \
+	done
+
+# Equivalence of the partition's last flow netlist with its RTL
+equiv-part: $(PART_BUILD)/6_stitch.odb
+	tools/eqcheck.sh $(PART) $(PART_BUILD)/6_stitch.odb $(PART_BUILD)/synth/stages $(PART_BUILD)/synth/files.txt
