@@ -1,0 +1,26 @@
+# Stage loading
+
+# Open the previous stage's database with the timing views of a corner, SS unless named, and the constraints
+proc open_stage {odb {corner SS}} {
+    global driver_libs macro_libs sdc_file platform_dir
+    global min_routing_layer max_routing_layer min_clock_layer
+    read_db $odb
+    set libs [corner_libs $corner]
+    if {$corner eq "SS"} {
+        lappend libs {*}$driver_libs
+    }
+    foreach lib [concat $libs $macro_libs] {
+        read_liberty $lib
+    }
+    read_sdc $sdc_file
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+        -clock $min_clock_layer-$max_routing_layer
+}
+
+# Save a stage's database and a DEF of it
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}

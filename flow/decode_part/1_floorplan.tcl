@@ -1,0 +1,96 @@
+# Partition floorplan
+
+source flow/decode_part/settings.tcl
+source flow/common/stage.tcl
+
+# Read the netlist
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat $slow_libs $driver_libs $macro_libs] {
+    read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+
+# Make the outline and rows, with the core filling the die because the partition has no ring
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Find the macros by master
+set big_rams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+set lookup_rams [lsort [lmap cell $big_rams {
+    set name [get_full_name $cell]
+    if {![string match $lookup_pattern $name]} continue
+    set name
+}]]
+set segment_rams [lsort [lmap cell $big_rams {
+    set name [get_full_name $cell]
+    if {![string match $segment_pattern $name]} continue
+    set name
+}]]
+set context_ram [get_full_name [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]]
+set quant_regfile [get_full_name [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"]]
+set coefficient_regfile [get_full_name [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]]
+if {[llength $lookup_rams] != 2 || [llength $segment_rams] != 2} {
+    error "expected two lookup and two segment buffer RAMs, found $lookup_rams and $segment_rams"
+}
+
+# Read the macros' sizes in microns
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc master_size {name} {
+    global dbu
+    set master [[ord::get_db] findMaster $name]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+lassign [master_size fakeram_256x128] ram_width ram_height
+lassign [master_size fakeram7_64x256] context_width context_height
+lassign [master_size fakeregfile_64x64] quant_width quant_height
+lassign [master_size fakeregfile_128x64] coefficient_width coefficient_height
+
+# Place the 256x128 columns against the west and east edges
+# Their pins are on the west side, so the west column is mirrored to face the core.
+set site_width 0.054
+set track_pitch 0.048
+set east_x [expr {floor(($die_width - $ram_width) / $site_width) * $site_width}]
+set north_y [expr {$die_height - $ram_height}]
+place_macro -macro_name [lindex $lookup_rams 0] -location [list 0 $north_y] -orientation MY
+place_macro -macro_name [lindex $segment_rams 0] -location {0 0} -orientation MY
+place_macro -macro_name [lindex $lookup_rams 1] -location [list $east_x $north_y] -orientation R0
+place_macro -macro_name [lindex $segment_rams 1] -location [list $east_x 0] -orientation R0
+
+# Place the context RAM on the south edge between the columns
+set context_x [expr {round(($die_width - $context_width) / 2 / $site_width) * $site_width}]
+place_macro -macro_name $context_ram -location [list $context_x 0] -orientation R0
+
+# Place the register files in the north half, under the band for the link and block-out logic
+# A channel of 14 um is left for the pins of each lookup column.
+set band_height 30.0
+set channel_width 14.0
+set quant_x [expr {ceil(($ram_width + $channel_width) / $site_width) * $site_width}]
+set quant_y [expr {round(($die_height - $band_height - $quant_height) / $track_pitch) * $track_pitch}]
+set coefficient_x [expr {floor(($east_x - $channel_width - $coefficient_width) / $site_width) * $site_width}]
+set coefficient_y [expr {round(($die_height - $band_height - $coefficient_height) / $track_pitch) * $track_pitch}]
+place_macro -macro_name $quant_regfile -location [list $quant_x $quant_y] -orientation MY
+place_macro -macro_name $coefficient_regfile -location [list $coefficient_x $coefficient_y] -orientation R0
+
+# Keep cells 2 um off the sides of every macro, where its pins are
+# Above and below a macro rows run on, since the rails in the gap of each
+# column join its straps to the grid and the taps there must stay legal.
+set halo 2.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x1 [expr {max(0, [$box xMin] / double($dbu) - $halo)}]
+    set x2 [expr {min($die_width, [$box xMax] / double($dbu) + $halo)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+    $inst setPlacementStatus FIRM
+    puts "floorplan: [$inst getName] [$inst getOrient] at [list $x1 $y1 $x2 $y2] with halo"
+}
+
+save_stage 1_floorplan

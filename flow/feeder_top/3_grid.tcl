@@ -1,0 +1,123 @@
+# Top power grid
+
+source flow/feeder_top/settings.tcl
+source flow/common/stage.tcl
+open_stage $build_dir/2_pins.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the band under the notch
+# It runs from the top of the bottom row of partitions to the notch.
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set middle_y [expr {[[$blockage getBBox] yMin] / double($dbu)}]
+    }
+}
+set band_y 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box yMax] < $middle_y * $dbu} {
+        set band_y [expr {max($band_y, [$box yMax] / double($dbu))}]
+    }
+}
+set core_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+# Join supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Lay the rails and channel straps
+# The M5 straps alternate every 2.7 um and stop at the partitions' halos. The
+# pins are placed before the grid, so the straps in the band stay clear of
+# the notch pins. M3 straps would block the pin access of too many sites for
+# the scan flops.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.0
+
+# Lay the mesh on M8 and M9
+# Pairs of 1.6 um straps repeat every 10.8 um. The M8 offset puts one pair in
+# the band under the notch, because the band's short M5 straps have no other
+# way up once the notch blocks every layer above it.
+set mesh_pitch 10.8
+set band_pair [expr {$band_y + 0.4 + 0.8}]
+set mesh_offset [expr {fmod($band_pair - $core_y, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset $mesh_offset \
+    -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch $mesh_pitch -offset 2.0 \
+    -starts_with POWER
+
+# Join the layers
+# The cut pitches keep the V6 and V8 arrays at their spacing rules, which the
+# default arrays break above M6.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M5 straps to the M8 mesh by via stacks
+lassign $macro_halo halo_x halo_y
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+# Check that every supply shape reaches the mesh
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# Write the modelled bump sites
+# Each rail has a bump about every 54 um on its M9 straps, in seven rows from
+# the middle of the bottom partitions' south macro row (the 46.8 um context
+# RAM) to that of the top row, so every partition has one bump of each rail
+# over its south macro row. VSS bumps sit 27 um east of the VDD bumps.
+set core [$block getCoreArea]
+set first_row [expr {[$core yMin] / double($dbu) + 23.4}]
+set row_step [expr {([$core yMax] - [$core yMin]) / double($dbu) / 6 - 23.4 / 3}]
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set notch [$blockage getBBox]
+    }
+}
+file mkdir $build_dir/reports
+set bump_file [open $build_dir/reports/bumps.toml w]
+puts $bump_file "# Modelled bump sites of [file tail $build_dir], layer and x, y in um"
+foreach net_name {VDD VSS} shift {0.0 27.0} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    set straps [lsort -real -unique $straps]
+    if {$net_name eq "VDD"} {
+        set first_x [lindex $straps 0]
+    }
+    set sites {}
+    set next_x [expr {$first_x + $shift}]
+    foreach x $straps {
+        if {$x < $next_x - 0.01} {
+            continue
+        }
+        set next_x [expr {$x + 54.0}]
+        for {set row 0} {$row < 7} {incr row} {
+            set y [expr {$first_row + $row * $row_step}]
+            if {$x * $dbu >= [$notch xMin] && $y * $dbu >= [$notch yMin] - 1.0 * $dbu} {
+                continue
+            }
+            lappend sites [format {["M9", %.3f, %.3f]} $x $y]
+        }
+    }
+    puts $bump_file "sources.$net_name = \[[join $sites {, }]\]"
+    puts "floorplan: [llength $sites] $net_name bumps"
+}
+close $bump_file
+
+save_stage 3_grid
