@@ -53,8 +53,10 @@ early-top: $(TOP_BUILD)/synth/$(TOP).v views-part
 
 # Design descriptions, lock and bench; the partition is tested where it stands, by the top's bench
 signoff-design:
-	taskset -c $(CPUS) signoff run signoff/$(PART).toml --only lock,design
-	taskset -c $(CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench
+	taskset -c $(CPUS) signoff run signoff/$(PART).toml --only lock,design,bench,mutants \
+		--out $(BUILD_DIR)/signoff/ci-$(PART) -j $(THREADS)
+	taskset -c $(CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants \
+		--out $(BUILD_DIR)/signoff/ci-$(TOP) -j $(THREADS)
 
 # Pieces that CI runs
 ci: signoff-design place-part equiv-part early

@@ -66,7 +66,12 @@
       "+test=errors +seed=2",
       "+test=reset +seed=3",
       "+test=backpressure +seed=4"
-    ]
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 15
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -55,8 +55,24 @@
     "inc": [],
     "instance": "dut.u_dec0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=sparse",
+      "+test=errors",
+      "+test=queue_full",
+      "+test=out_of_order",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=quant_reload",
+      "+test=long_codes",
+      "+test=errors +seed=2",
+      "+test=reset +seed=3",
+      "+test=backpressure +seed=4"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 15
   },
   "spec": "doc/partition.rst",
   "model": null,

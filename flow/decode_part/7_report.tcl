@@ -5,6 +5,14 @@ source flow/common/stage.tcl
 open_stage $build_dir/6_stitch.odb
 file mkdir $build_dir/reports
 
+# Stop on endpoints or ports that the constraints leave untimed
+set setup_report $build_dir/reports/check_setup.rpt
+check_setup -verbose > $setup_report
+if {[file size $setup_report] > 0} {
+    puts [read [open $setup_report]]
+    error "constraints leave endpoints or ports untimed, see $setup_report"
+}
+
 # Time with wires estimated from placement and ideal clocks
 estimate_parasitics -placement
 set report $build_dir/reports/placed_timing_func.rpt
