@@ -56,9 +56,9 @@ inverted output and no asynchronous reset, so every reset is synchronous).
 Each partition has 8 chains and the top has 8 of its own. All 72 chains reach
 top ports: the top's chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, and
 partition *i* on bits 8i+15 to 8i+8. Each partition scan output passes through
-a port register at the west edge before its top port, so that in mode
-``func`` the scan outputs leave from registers beside their pins. Each
-partition chain is therefore one register longer at the top's ports than in
+port registers at the west edge on the way in and on the way out, so that in
+mode ``func`` no port path runs to a partition up to 600 um away. Each
+partition chain is therefore two registers longer at the top's ports than in
 the partition. Flops are
 swapped for scan flops after the floorplan and stitched by location after
 global placement. Clock gates are ASAP7 ``ICG`` cells behind a wrapper, with

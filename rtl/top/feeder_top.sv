@@ -61,6 +61,7 @@ module feeder_top #(
     logic [128*NUM_DECODERS-1:0] beat_data;
     logic [NUM_DECODERS-1:0]     beat_credit;
 
+    logic [8*NUM_DECODERS-1:0] part_scan_in;
     logic [8*NUM_DECODERS-1:0] part_scan_out;
 
     logic        writer_tbuf_valid;
@@ -168,7 +169,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[0]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[8 +: 8]),
+        .scan_in     (part_scan_in[0 +: 8]),
         .scan_out    (part_scan_out[0 +: 8]),
         .seg_valid   (seg_valid[0]),
         .seg_kind    (seg_kind[0 +: 2]),
@@ -185,7 +186,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[1]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[16 +: 8]),
+        .scan_in     (part_scan_in[8 +: 8]),
         .scan_out    (part_scan_out[8 +: 8]),
         .seg_valid   (seg_valid[1]),
         .seg_kind    (seg_kind[2 +: 2]),
@@ -202,7 +203,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[2]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[24 +: 8]),
+        .scan_in     (part_scan_in[16 +: 8]),
         .scan_out    (part_scan_out[16 +: 8]),
         .seg_valid   (seg_valid[2]),
         .seg_kind    (seg_kind[4 +: 2]),
@@ -219,7 +220,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[3]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[32 +: 8]),
+        .scan_in     (part_scan_in[24 +: 8]),
         .scan_out    (part_scan_out[24 +: 8]),
         .seg_valid   (seg_valid[3]),
         .seg_kind    (seg_kind[6 +: 2]),
@@ -236,7 +237,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[4]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[40 +: 8]),
+        .scan_in     (part_scan_in[32 +: 8]),
         .scan_out    (part_scan_out[32 +: 8]),
         .seg_valid   (seg_valid[4]),
         .seg_kind    (seg_kind[8 +: 2]),
@@ -253,7 +254,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[5]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[48 +: 8]),
+        .scan_in     (part_scan_in[40 +: 8]),
         .scan_out    (part_scan_out[40 +: 8]),
         .seg_valid   (seg_valid[5]),
         .seg_kind    (seg_kind[10 +: 2]),
@@ -270,7 +271,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[6]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[56 +: 8]),
+        .scan_in     (part_scan_in[48 +: 8]),
         .scan_out    (part_scan_out[48 +: 8]),
         .seg_valid   (seg_valid[6]),
         .seg_kind    (seg_kind[12 +: 2]),
@@ -287,7 +288,7 @@ module feeder_top #(
         .clk         (clk),
         .rst_n       (part_rst_n[7]),
         .scan_en     (scan_en),
-        .scan_in     (scan_in[64 +: 8]),
+        .scan_in     (part_scan_in[56 +: 8]),
         .scan_out    (part_scan_out[56 +: 8]),
         .seg_valid   (seg_valid[7]),
         .seg_kind    (seg_kind[14 +: 2]),
@@ -345,9 +346,11 @@ module feeder_top #(
     scan_ports #(
         .NUM_DECODERS (NUM_DECODERS)
     ) u_scan (
-        .clk           (clk),
-        .part_scan_out (part_scan_out),
-        .scan_out      (scan_out)
+        .clk            (clk),
+        .part_scan_port (scan_in[8*NUM_DECODERS+7:8]),
+        .part_scan_out  (part_scan_out),
+        .part_scan_in   (part_scan_in),
+        .scan_out       (scan_out)
     );
 
 endmodule
