@@ -43,40 +43,88 @@ part_input_4_scan := $(PART_BUILD)/3_pins.odb
 part_input_5_place := $(PART_BUILD)/4_scan.odb
 part_input_6_stitch := $(PART_BUILD)/5_place.odb
 part_input_7_report := $(PART_BUILD)/6_stitch.odb
+part_input_8_cts := $(PART_BUILD)/6_stitch.odb
+part_input_9_repair := $(PART_BUILD)/8_cts.odb
+part_input_10_hold := $(PART_BUILD)/9_repair.odb
+part_input_11_hold_shift := $(PART_BUILD)/10_hold.odb
+part_input_12_route_global := $(PART_BUILD)/11_hold_shift.odb
+part_input_13_route_detail := $(PART_BUILD)/12_route_global.odb
+part_input_14_eco := $(PART_BUILD)/13_route_detail.odb
+part_input_15_final := $(PART_BUILD)/14_eco.odb
+part_input_16_views := $(PART_BUILD)/15_final.odb
+part_input_17_abstract := $(PART_BUILD)/15_final.odb
+part_input_report_clock := $(PART_BUILD)/15_final.odb
 
-PART_STAGES := 1_floorplan 2_grid 3_pins 4_scan 5_place 6_stitch
+# Scripts that a stage sources beside its own, settings and the common ones
+part_sources_8_cts := flow/$(PART)/clock.tcl
+part_sources_report_clock := flow/$(PART)/clock.tcl
 
-$(patsubst %,$(PART_BUILD)/%.sha,$(PART_STAGES) 7_report): $(PART_BUILD)/%.sha: FORCE $$(part_input_$$*)
-	$(call stamp,flow/$(PART)/$*.tcl flow/$(PART)/settings.tcl $(COMMON_TCL) constraints/$(PART).sdc $(part_input_$*),$*)
+PART_STAGES := 1_floorplan 2_grid 3_pins 4_scan 5_place 6_stitch 8_cts 9_repair 10_hold 11_hold_shift \
+	12_route_global 13_route_detail 14_eco 15_final
+
+$(patsubst %,$(PART_BUILD)/%.sha,$(PART_STAGES) 7_report 16_views 17_abstract report_clock): $(PART_BUILD)/%.sha: \
+		FORCE $$(part_input_$$*)
+	$(call stamp,flow/$(PART)/$*.tcl flow/$(PART)/settings.tcl $(part_sources_$*) $(COMMON_TCL) constraints/$(PART).sdc \
+		$(part_input_$*),$*)
 
 $(patsubst %,$(PART_BUILD)/%.odb,$(PART_STAGES)): $(PART_BUILD)/%.odb: $(PART_BUILD)/%.sha
 	@echo "layout: $(PART) $*"
 	@$(PNR) flow/$(PART)/$*.tcl >$(PART_BUILD)/$*.log 2>&1 || { tail -30 $(PART_BUILD)/$*.log; exit 1; }
-	@grep -E "^(scan|timing|floorplan):" $(PART_BUILD)/$*.log || true
+	@grep -E "^(scan|timing|floorplan|clock|route):" $(PART_BUILD)/$*.log || true
 
 $(PART_BUILD)/$(PART).def $(PART_BUILD)/$(PART)_placed.v: $(PART_BUILD)/6_stitch.odb
-$(PART_BUILD)/$(PART).lef: $(PART_BUILD)/3_pins.odb
+$(PART_BUILD)/$(PART)_final.def $(PART_BUILD)/$(PART)_final.v: $(PART_BUILD)/15_final.odb
 
 $(PART_BUILD)/reports/placed_timing_func.rpt: $(PART_BUILD)/7_report.sha
 	@echo "layout: $(PART) 7_report"
 	@$(PNR) flow/$(PART)/7_report.tcl >$(PART_BUILD)/7_report.log 2>&1 || { tail -30 $(PART_BUILD)/7_report.log; exit 1; }
+	@if grep -E "STA-0366|STA-0471|not found" $(PART_BUILD)/7_report.log; then \
+		echo "constraints name objects that do not exist"; exit 1; fi
 	@grep -E "^timing:" $(PART_BUILD)/7_report.log
 
-# Timing views of the placed partition, one corner a session, from constraints without the port driver
+# Clock targets of the routed partition, one corner a session
+PART_CORNERS := SS TT FF
+
+$(patsubst %,$(PART_BUILD)/reports/clock_%.rpt,$(PART_CORNERS)) &: $(PART_BUILD)/report_clock.sha
+	@for corner in $(PART_CORNERS); do \
+		echo "layout: $(PART) report_clock $$corner"; \
+		REPORT_CORNER=$$corner REPORT_DB=$(PART_BUILD)/15_final.odb $(PNR) flow/$(PART)/report_clock.tcl \
+			>$(PART_BUILD)/report_clock_$$corner.log 2>&1 || { grep -E "^clock:" $(PART_BUILD)/report_clock_$$corner.log; \
+			tail -5 $(PART_BUILD)/report_clock_$$corner.log; exit 1; }; \
+		grep -E "^clock:" $(PART_BUILD)/report_clock_$$corner.log; \
+	done
+
+# Timing views of the routed partition, one corner a session, from constraints without the port driver
 PART_VIEWS := SS:slow TT:typical FF:fast
 
-$(PART_BUILD)/8_views.sha: FORCE $(PART_BUILD)/6_stitch.odb
-	$(call stamp,flow/$(PART)/8_views.tcl flow/$(PART)/settings.tcl $(COMMON_TCL) constraints/$(PART).sdc $(PART_BUILD)/6_stitch.odb,8_views)
-
-$(foreach view,$(PART_VIEWS),$(PART_BUILD)/$(PART)_$(lastword $(subst :, ,$(view))).lib) &: $(PART_BUILD)/8_views.sha
+$(foreach view,$(PART_VIEWS),$(PART_BUILD)/$(PART)_$(lastword $(subst :, ,$(view))).lib) &: $(PART_BUILD)/16_views.sha
 	@for view in $(PART_VIEWS); do \
 		corner=$${view%%:*}; \
-		echo "layout: $(PART) 8_views $$corner"; \
-		VIEW_CORNER=$$corner TIMING_VIEW=1 $(PNR) flow/$(PART)/8_views.tcl >$(PART_BUILD)/8_views_$$corner.log 2>&1 \
-			|| { tail -30 $(PART_BUILD)/8_views_$$corner.log; exit 1; }; \
-		grep -E "^views:" $(PART_BUILD)/8_views_$$corner.log; \
+		echo "layout: $(PART) 16_views $$corner"; \
+		VIEW_CORNER=$$corner TIMING_VIEW=1 $(PNR) flow/$(PART)/16_views.tcl >$(PART_BUILD)/16_views_$$corner.log 2>&1 \
+			|| { tail -30 $(PART_BUILD)/16_views_$$corner.log; exit 1; }; \
+		grep -E "^views:" $(PART_BUILD)/16_views_$$corner.log; \
+	done
+
+# Abstract and hand-off constraints of the routed partition, one mode a session
+$(PART_BUILD)/$(PART).lef $(PART_BUILD)/$(PART)_func.sdc $(PART_BUILD)/$(PART)_shift.sdc &: $(PART_BUILD)/17_abstract.sha
+	@for mode in func shift; do \
+		echo "layout: $(PART) 17_abstract $$mode"; \
+		SIGNOFF_MODE=$$mode $(PNR) flow/$(PART)/17_abstract.tcl >$(PART_BUILD)/17_abstract_$$mode.log 2>&1 \
+			|| { tail -30 $(PART_BUILD)/17_abstract_$$mode.log; exit 1; }; \
+		grep -E "^views:" $(PART_BUILD)/17_abstract_$$mode.log; \
 	done
 
 # Equivalence of the partition's last flow netlist with its RTL
 equiv-part: $(PART_BUILD)/6_stitch.odb
 	tools/eqcheck.sh $(PART) $(PART_BUILD)/6_stitch.odb $(PART_BUILD)/synth/stages $(PART_BUILD)/synth/files.txt
+
+# Scan shift simulation of a netlist, in four states and without timing; the script fills in the fields
+SCAN_SIM := $(PIN) poppy sim --threads $(THREADS) -nospecify --timescale 1ns/1ps -f {files} --top {top} {plusargs}
+export SCAN_SIM
+
+# Name that hold repair gives the buffers it inserts (hold1, hold2, ...)
+HOLD_BUFFER_PREFIX := hold
+
+# Static timing of the flat runs
+FLAT_TIMER := $(PNR)
