@@ -11,17 +11,15 @@ top_input_1_floorplan := $(TOP_BUILD)/synth/$(TOP).v $(PART_BUILD)/$(PART).lef
 top_input_2_pins := $(TOP_BUILD)/1_floorplan.odb
 top_input_3_grid := $(TOP_BUILD)/2_pins.odb
 top_input_4_scan := $(TOP_BUILD)/3_grid.odb
-top_input_5_place := $(TOP_BUILD)/4_scan.odb
-top_input_6_stitch := $(TOP_BUILD)/5_place.odb
-top_input_7_report := $(TOP_BUILD)/6_stitch.odb
+top_input_5_place := $(TOP_BUILD)/4_scan.odb $(PART_BUILD)/$(PART)_slow.lib
+top_input_6_stitch := $(TOP_BUILD)/5_place.odb $(PART_BUILD)/$(PART)_slow.lib
+top_input_7_report := $(TOP_BUILD)/6_stitch.odb $(PART_BUILD)/$(PART)_slow.lib
 
-# The partition's timing view is read where it exists
-TOP_PART_LIB := $(wildcard $(PART_BUILD)/$(PART)_slow.lib)
 TOP_STAGES := 1_floorplan 2_pins 3_grid 4_scan 5_place 6_stitch
 
 $(patsubst %,$(TOP_BUILD)/%.sha,$(TOP_STAGES) 7_report): $(TOP_BUILD)/%.sha: FORCE $$(top_input_$$*)
 	$(call stamp,flow/$(TOP)/$*.tcl flow/$(TOP)/settings.tcl $(COMMON_TCL) constraints/$(TOP).sdc \
-		$(TOP_PART_LIB) $(top_input_$*),$*)
+		$(top_input_$*),$*)
 
 $(patsubst %,$(TOP_BUILD)/%.odb,$(TOP_STAGES)): $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.sha
 	@echo "layout: $(TOP) $*"
@@ -53,3 +51,7 @@ check-floorplan-part: $(PART_BUILD)/$(PART).def
 # The check must fail on each bad case and pass on the baselines
 check-floorplan-cases:
 	python3 scripts/test_check_floorplan.py
+
+# Picture of the placed top
+picture-top: $(TOP_BUILD)/$(TOP).def
+	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_splash flow/$(TOP)/picture.tcl

@@ -90,8 +90,8 @@ def read_settings(path):
         number = index + 1
         line = lines[index].strip()
         index += 1
-        while line.endswith("\\") and index < len(lines):
-            line = line[:-1] + " " + lines[index].strip()
+        while (line.endswith("\\") or line.count("{") > line.count("}")) and index < len(lines):
+            line = line.rstrip("\\") + " " + lines[index].strip()
             index += 1
         if not line or line.startswith("#") or re.match(r"^source\s+\S+$", line):
             continue
@@ -610,7 +610,7 @@ def transform(x, y, orient):
             "FN": (-x, y), "FS": (x, -y), "FW": (y, x), "FE": (-y, -x)}[orient]
 
 
-# Layout helpers
+# Layout geometry
 
 def component_box(design, masters, name):
     entry = design.components[name]
@@ -824,34 +824,43 @@ def check_utilization(level, design, masters, sites, report, notch=None):
     return rows, core
 
 
-def top_regions(design, core, notch, boxes, bottom, top):
+def top_regions(core, notch, boxes, bottom, top):
     bottom_top = max(boxes[n].y1 for n in bottom)
     top_bottom = min(boxes[n].y0 for n in top)
     middle_west = (core.x0 + notch.x0) / 2
+    west = min(boxes[n].x0 for n in bottom + top)
     regions = [
-        ("middle channel, west half", Box(core.x0, bottom_top, middle_west, top_bottom)),
-        ("middle channel, east half", Box(middle_west, bottom_top, notch.x0, top_bottom)),
-        ("band under the notch", Box(notch.x0, bottom_top, core.x1, notch.y0)),
+        ("middle channel, west half", [Box(core.x0, bottom_top, middle_west, top_bottom)]),
+        ("middle channel, east half", [Box(middle_west, bottom_top, notch.x0, top_bottom)]),
+        ("band under the notch", [Box(notch.x0, bottom_top, core.x1, notch.y0)]),
     ]
     for index, (left, right) in enumerate(zip(bottom, bottom[1:]), 1):
         regions.append((f"bottom channel {index}-{index + 1}",
-                        Box(boxes[left].x1, core.y0, boxes[right].x0, bottom_top)))
+                        [Box(boxes[left].x1, core.y0, boxes[right].x0, bottom_top)]))
     for index, (left, right) in enumerate(zip(top, top[1:]), 1):
         regions.append((f"top channel {index}-{index + 1}",
-                        Box(boxes[left].x1, top_bottom, boxes[right].x0, core.y1)))
-    regions.append(("channel beside the notch", Box(boxes[top[-1]].x1, top_bottom, notch.x0, core.y1)))
-    west = min(boxes[n].x0 for n in bottom + top)
-    regions.append(("west strip, south", Box(core.x0, core.y0, west, bottom_top)))
-    regions.append(("west strip, north", Box(core.x0, top_bottom, west, core.y1)))
-    regions.append(("east strip", Box(boxes[bottom[-1]].x1, core.y0, core.x1, bottom_top)))
-    return [(name, box) for name, box in regions if box.width() > 0.5 and box.height() > 0.5]
+                        [Box(boxes[left].x1, top_bottom, boxes[right].x0, core.y1)]))
+    regions += [
+        ("channel beside the notch", [Box(boxes[top[-1]].x1, top_bottom, notch.x0, core.y1)]),
+        ("west strip, south", [Box(core.x0, core.y0, west, bottom_top)]),
+        ("west strip, north", [Box(core.x0, top_bottom, west, core.y1)]),
+        ("east strip", [Box(boxes[bottom[-1]].x1, core.y0, core.x1, bottom_top)]),
+        ("south margin", [Box(boxes[n].x0, core.y0, boxes[n].x1, boxes[n].y0) for n in bottom]),
+        ("north margin", [Box(boxes[n].x0, boxes[n].y1, boxes[n].x1, core.y1) for n in top]),
+    ]
+    kept = []
+    for name, parts in regions:
+        parts = [box for box in parts if box.width() > 0.5 and box.height() > 0.5]
+        if parts:
+            kept.append((name, parts))
+    return kept
 
 
 def check_top_density(design, masters, rows, core, notch, boxes, bottom, top, report):
     if len(bottom) != 5 or len(top) != 3:
         report.result("channel density", False, "cannot find the channels without 5 + 3 partitions")
         return
-    regions = top_regions(design, core, notch, boxes, bottom, top)
+    regions = top_regions(core, notch, boxes, bottom, top)
     cell_area = [0.0] * len(regions)
     outside = 0
     for name, entry in design.components.items():
@@ -859,16 +868,16 @@ def check_top_density(design, masters, rows, core, notch, boxes, bottom, top, re
             continue
         box = component_box(design, masters, name)
         x, y = box.centre()
-        for index, (_, region) in enumerate(regions):
-            if region.contains_point(x, y):
+        for index, (_, parts) in enumerate(regions):
+            if any(part.contains_point(x, y) for part in parts):
                 cell_area[index] += box.area()
                 break
         else:
             outside += 1
     worst = 0.0
     lines = []
-    for index, (name, region) in enumerate(regions):
-        free = sum(region.overlap(row) for row in rows)
+    for index, (name, parts) in enumerate(regions):
+        free = sum(part.overlap(row) for part in parts for row in rows)
         density = 100.0 * cell_area[index] / free if free > 0 else 0.0
         worst = max(worst, density)
         lines.append(f"{name:28s} {cell_area[index]:9.1f} um2 of {free:9.1f} um2  {density:5.1f}%")
@@ -879,7 +888,7 @@ def check_top_density(design, masters, rows, core, notch, boxes, bottom, top, re
         report.detail(text)
 
 
-def check_pins(level, design, masters, settings, settings_path, report, top_layout=None):
+def check_pins(level, design, settings, settings_path, report, top_layout=None):
     die = design.die
     wrong = []
     counted = 0
@@ -1058,7 +1067,7 @@ def main():
         if layout:
             check_top_density(design, masters, rows, core, *layout, report)
         check_keepouts(design, masters, settings, report, notch)
-        check_pins(args.level, design, masters, settings, args.settings, report, layout)
+        check_pins(args.level, design, settings, args.settings, report, layout)
         check_layers(args.level, design, settings, args.settings, report)
         check_scan(design, report)
     except CheckError as error:

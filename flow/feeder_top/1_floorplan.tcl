@@ -11,11 +11,6 @@ foreach lef [concat $cell_lefs [list $partition_lef]] {
 foreach lib [concat $slow_libs $driver_libs] {
     read_liberty $lib
 }
-if {[file exists $partition_lib]} {
-    read_liberty $partition_lib
-} else {
-    puts "floorplan: no timing view of $partition yet, so paths through the partitions are not timed"
-}
 read_verilog $netlist
 link_design $design
 read_sdc $sdc_file
@@ -36,35 +31,35 @@ set part_height [expr {double([$part_master getHeight]) / $dbu}]
 # Size the die
 # Five partitions stand in the bottom row and three in the top row. With the
 # partition's 114.048 x 170.64 um, channels of at most 12 um and the strips:
-#   column step = 114.048 + 12, rounded down to 0.432        = 125.712 um
-#   core height = 2 x 170.64 + 12, rounded down to 0.54       = 353.16 um
-#   core width  = 13.824 + 11.664 strips + 4 x 125.712 + 114.048 = 642.384 um
-#   die         = core + 2 x 4.32 margin = 651.024 x 361.8 um, 1.799:1
+#   column step  = 114.048 + 12, rounded down to 0.432       = 125.712 um
+#   array height = 2 x 170.64 + 12, rounded down to 0.54      = 353.16 um
+#   array width  = 13.824 + 11.664 strips + 4 x 125.712 + 114.048 = 642.384 um
+#   die          = array + 2 x 4.32 margin = 651.024 x 361.8 um, 1.799:1
 # A step of 0.432 um is a whole number of sites (0.054) and of M5 tracks
 # (0.048), so the partitions' M5 pins land on the top's tracks. An even number
-# of rows (0.54 um) puts the middle line on a row boundary. The 4.32 um margin
-# (16 rows) holds no rows and leaves room for the west pins' wires to run
-# along the partitions to the middle channel.
+# of rows (0.54 um) puts the middle line on a row boundary. The partitions
+# stand 4.32 um (16 rows) in from the die edge, and that margin holds rows
+# too, because the top logic needs more room than the channels and strips.
 set column_step [snap [expr {$part_width + $column_channel}] 0.432]
 set column_gap [expr {$column_step - $part_width}]
 set part_sites [expr {ceil($part_width / 0.054 - 1e-6) * 0.054}]
-set core_height [snap [expr {2 * $part_height + $row_channel}] 0.54]
-set row_gap [expr {$core_height - 2 * $part_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set array_height [snap [expr {2 * $part_height + $row_channel}] 0.54]
+set row_gap [expr {$array_height - 2 * $part_height}]
+set die_height [expr {$array_height + 2 * $edge_margin}]
 
 # Fit the strips
-# The top logic needs both strips (placed, it fills over half of the rows even
-# with them), and they may not take the box past 1.8:1, so the east strip
-# gives way where the partition's outline leaves less room (11.664 um now).
+# The top logic needs both strips, and they may not take the box past 1.8:1,
+# so the east strip gives way where the partition's outline leaves less room
+# (11.664 um now).
 set strip_west [snap $strip_west 0.432]
 set strip_east [snap $strip_east 0.432]
-set widest [expr {1.8 * $die_height - 2 * $core_margin - 4 * $column_step - $part_sites - $strip_west}]
+set widest [expr {1.8 * $die_height - 2 * $edge_margin - 4 * $column_step - $part_sites - $strip_west}]
 if {$strip_east > $widest} {
     set strip_east [expr {max(0.0, [snap $widest 0.432])}]
     puts [format "floorplan: east strip cut to %.3f um to keep the box within 1.8:1" $strip_east]
 }
-set core_width [expr {$strip_west + $strip_east + 4 * $column_step + $part_sites}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+set array_width [expr {$strip_west + $strip_east + 4 * $column_step + $part_sites}]
+set die_width [expr {$array_width + 2 * $edge_margin}]
 set aspect [expr {$die_width / $die_height}]
 puts [format "floorplan: die %.3f x %.3f um, %.3f:1, column channels %.3f um, row channel %.3f um" \
     $die_width $die_height $aspect $column_gap $row_gap]
@@ -77,8 +72,7 @@ if {$column_gap > 12.0 || $row_gap > 12.0} {
 }
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] \
-        [expr {$die_height - $core_margin}]] -site $site
+    -core_area [list 0 0 $die_width $die_height] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Find the notch
@@ -89,7 +83,7 @@ set middle_y [expr {$die_height / 2}]
 set notch_x [snap [expr {0.6 * $die_width}] 0.054]
 set column_x {}
 for {set column 0} {$column < 5} {incr column} {
-    lappend column_x [expr {$core_margin + $strip_west + $column * $column_step}]
+    lappend column_x [expr {$edge_margin + $strip_west + $column * $column_step}]
 }
 set third_east [expr {[lindex $column_x 2] + $part_width}]
 if {$notch_x < $third_east || $notch_x > [lindex $column_x 3]} {
@@ -101,10 +95,10 @@ puts [format "floorplan: middle line at y %.3f um, notch from x %.3f um, band %.
 # Place the partitions
 # The bottom row is R0, with its pins facing north. The top row is MX, so its
 # pins face south and all eight port edges face the middle line.
-set top_y [expr {$core_margin + $part_height + $row_gap}]
+set top_y [expr {$edge_margin + $part_height + $row_gap}]
 set instance 0
 foreach column {0 1 2 3 4} {
-    place_macro -macro_name u_dec$instance -location [list [lindex $column_x $column] $core_margin] \
+    place_macro -macro_name u_dec$instance -location [list [lindex $column_x $column] $edge_margin] \
         -orientation R0 -exact
     incr instance
 }

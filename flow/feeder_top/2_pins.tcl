@@ -23,7 +23,7 @@ foreach blockage [$block getBlockages] {
 }
 set notch_x [expr {[$notch xMin] / double($dbu)}]
 set middle_y [expr {[$notch yMin] / double($dbu)}]
-set core_east [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set bottom_row {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] < [$notch yMin]} {
@@ -44,7 +44,7 @@ foreach bus {tbuf_data tbuf_addr tbuf_valid tbuf_ready cpl_valid cpl_ready cpl_i
 set pin_length 0.6
 set pin_y [expr {$middle_y - 0.1 - $pin_length / 2}]
 set first_x [expr {$notch_x + 1.0}]
-set pin_pitch [snap [expr {($core_east - 1.0 - $first_x) / [llength $notch_ports]}] 0.048]
+set pin_pitch [snap [expr {($die_east - 1.0 - $first_x) / [llength $notch_ports]}] 0.048]
 set pin_x [expr {[snap $first_x 0.048] + 0.012}]
 foreach name $notch_ports {
     place_pin -pin_name $name -layer $notch_pin_layer -location [list $pin_x $pin_y] \

@@ -76,9 +76,16 @@ check_power_grid -net VSS -floorplanning
 # the middle of the bottom partitions' south macro row (the 46.8 um context
 # RAM) to that of the top row, so every partition has one bump of each rail
 # over its south macro row. VSS bumps sit 27 um east of the VDD bumps.
-set core [$block getCoreArea]
-set first_row [expr {[$core yMin] / double($dbu) + 23.4}]
-set row_step [expr {([$core yMax] - [$core yMin]) / double($dbu) / 6 - 23.4 / 3}]
+set array_bottom [[$block getDieArea] yMax]
+set array_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set array_bottom [expr {min($array_bottom, [[$inst getBBox] yMin])}]
+        set array_top [expr {max($array_top, [[$inst getBBox] yMax])}]
+    }
+}
+set first_row [expr {$array_bottom / double($dbu) + 23.4}]
+set row_step [expr {(($array_top - $array_bottom) / double($dbu) - 2 * 23.4) / 6}]
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         set notch [$blockage getBBox]

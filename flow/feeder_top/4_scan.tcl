@@ -23,7 +23,8 @@ foreach port [$block getBTerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {[string match DFF* $master] && ($direction eq "in" ? $pin eq "D" : $pin ne "D" && $pin ne "CLK")} {
+            set register_pin [expr {$direction eq "in" ? $pin eq "D" : $pin ni {D CLK}}]
+            if {[string match DFF* $master] && $register_pin} {
                 lappend kept [$inst getName]
             } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq ($direction eq "in" ? "A" : "Y")} {
                 lappend nets [[$inst findITerm [expr {$direction eq "in" ? "Y" : "A"}]] getNet]

@@ -2,49 +2,85 @@
 
 source flow/feeder_top/settings.tcl
 source flow/common/stage.tcl
-if {[file exists $partition_lib]} {
-    read_liberty $partition_lib
-}
+read_liberty $partition_lib
 open_stage $build_dir/4_scan.odb
 
 # Free the hold cells, which synthesis kept out, for the repairs that follow
 set_dont_use $dont_use_cells
 
-# Fence each link stage's registers in front of its partition's pins
-# The fence is 12 rows deep across the partition's width. Cells outside a
-# group may not enter its fence, so the fence is kept shallow and the rest
-# of the channel stays open to the stage's logic and to other units.
+# Find the notch and the partitions
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-lassign $macro_halo halo_x halo_y
-set depth [expr {round((12 * 0.27 + $halo_y) * $dbu)}]
-set halo_dbu [expr {round($halo_y * $dbu)}]
+set core [$block getCoreArea]
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
-        set middle_y [[$blockage getBBox] yMin]
+        set notch [$blockage getBBox]
     }
 }
-foreach partition_inst [$block getInsts] {
-    if {![regexp {^u_dec([0-9]+)$} [$partition_inst getName] -> decoder]} {
-        continue
+set middle_y [$notch yMin]
+set notch_x [$notch xMin]
+lassign $macro_halo halo_x halo_y
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
+set row_dbu [expr {round(0.27 * $dbu)}]
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_dec([0-9]+)$} [$inst getName] -> decoder]} {
+        lappend partitions [list $decoder [$inst getBBox]]
     }
-    set box [$partition_inst getBBox]
-    if {[$box yMax] < $middle_y} {
-        set edges [list [$box xMin] [expr {[$box yMax] + $halo_dbu}] [$box xMax] [expr {[$box yMax] + $depth}]]
-    } else {
-        set edges [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [expr {[$box yMin] - $halo_dbu}]]
+}
+
+# Fence the tensor and completion port registers under their pins
+# The fence takes the band's upper ten rows below the middle line.
+set fence_floor [expr {$middle_y - 11 * $row_dbu}]
+set region [odb::dbRegion_create $block tensor_ports]
+odb::dbBox_create $region $notch_x $fence_floor [$core xMax] $middle_y
+set group [odb::dbGroup_create $region tensor_ports]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_writer\.(tbuf|cpl)_} [string map {\\ {}} [$inst getName]]]} {
+        $group addInst $inst
     }
+}
+puts "floorplan: [llength [$group getInsts]] tensor port registers fenced under their pins"
+
+# Fence each link stage's registers in front of its partition's pins
+# A fence is 12 rows deep across the partition's width. Cells outside a group
+# may not enter its fence, so the fences are kept shallow and the rest of the
+# channel stays open to the stages' logic and to other units. The band under
+# the notch holds the port fence, so each eastern link is fenced in the upper
+# 40 um of the channel or strip on its side away from the other one.
+foreach partition $partitions {
+    lassign $partition decoder box
     set region [odb::dbRegion_create $block link$decoder]
-    odb::dbBox_create $region {*}$edges
+    if {[$box yMin] > $middle_y} {
+        odb::dbBox_create $region [$box xMin] [expr {[$box yMin] - $halo_y - 12 * $row_dbu}] \
+            [$box xMax] [expr {[$box yMin] - $halo_y}]
+    } elseif {[$box xMax] < $notch_x} {
+        odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + $halo_y}] \
+            [$box xMax] [expr {[$box yMax] + $halo_y + 12 * $row_dbu}]
+    } else {
+        set west_edge 0
+        foreach other $partitions {
+            set other_box [lindex $other 1]
+            if {[$other_box yMax] < $middle_y && [$other_box xMax] < [$box xMin]} {
+                set west_edge [expr {max($west_edge, [$other_box xMax])}]
+            }
+        }
+        if {$west_edge < $notch_x} {
+            set side_x [list [expr {$west_edge + $halo_x}] [expr {[$box xMin] - $halo_x}]]
+        } else {
+            set side_x [list [expr {[$box xMax] + $halo_x}] [$core xMax]]
+        }
+        odb::dbBox_create $region [lindex $side_x 0] [expr {[$box yMax] - 40 * $dbu}] \
+            [lindex $side_x 1] $fence_floor
+    }
     set group [odb::dbGroup_create $region link$decoder]
-    set members 0
     foreach inst [$block getInsts] {
         if {[string match "g_link\\\[$decoder\\\]*" [string map {\\ {}} [$inst getName]]]} {
             $group addInst $inst
-            incr members
         }
     }
-    puts "floorplan: link $decoder fenced with $members registers"
+    puts "floorplan: link $decoder fenced with [llength [$group getInsts]] registers"
 }
 
 # Place for timing and routes

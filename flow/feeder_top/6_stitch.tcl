@@ -3,17 +3,86 @@
 source flow/feeder_top/settings.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
-if {[file exists $partition_lib]} {
-    read_liberty $partition_lib
-}
+read_liberty $partition_lib
 open_stage $build_dir/5_place.odb
 set_dont_use $dont_use_cells
 
 # Stitch the top's chains by location
-stitch_scan_chains $scan_chains scan_in scan_out 10.0 top
+set chains [stitch_scan_chains $scan_chains scan_in scan_out 10.0 top]
 
-# Buffer every port, and the scan enable, which case analysis holds in this mode
+# End every chain beside its scan output pin
+# The chains run in stripes across the die, but their outputs leave from the
+# west edge, and in mode func a chain end far from its pin misses the port's
+# budget. The flop nearest each pin is moved from its own chain to the end of
+# that pin's chain, so the long hop lies inside the chain, where only shift
+# mode times it.
+proc chain_input {chains chain position} {
+    if {$position == 0} {
+        return [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    }
+    return [[[lindex $chains $chain [expr {$position - 1}]] findITerm QN] getNet]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set taken {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set pin_x [[$out_port getBBox] xMin]
+    set pin_y [[$out_port getBBox] yMin]
+    set best ""
+    for {set owner 0} {$owner < $scan_chains} {incr owner} {
+        set position 0
+        foreach flop [lindex $chains $owner] {
+            lassign [$flop getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {($best eq "" || $distance < [lindex $best 0]) && $flop ni $taken} {
+                set best [list $distance $flop $owner $position]
+            }
+            incr position
+        }
+    }
+    lassign $best distance nearest owner position
+    lappend taken $nearest
+
+    # Take the flop out of its chain
+    set before [chain_input $chains $owner $position]
+    set owner_flops [lindex $chains $owner]
+    if {$position == [llength $owner_flops] - 1} {
+        set owner_port [$block findBTerm "scan_out\[$owner\]"]
+        $owner_port disconnect
+        $owner_port connect $before
+    } else {
+        set after [[lindex $owner_flops [expr {$position + 1}]] findITerm SI]
+        $after disconnect
+        $after connect $before
+    }
+    lset chains $owner [lreplace $owner_flops $position $position]
+
+    # Put it at the end of this chain
+    set si [$nearest findITerm SI]
+    $si disconnect
+    $si connect [chain_input $chains $chain [llength [lindex $chains $chain]]]
+    $out_port disconnect
+    $out_port connect [[$nearest findITerm QN] getNet]
+    lset chains $chain [concat [lindex $chains $chain] [list $nearest]]
+    puts [format "scan: chain %d ends at %s, %.1f um from its pin" $chain [$nearest getName] \
+        [expr {double($distance) / $dbu}]]
+}
+
+# Buffer every port
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
+# Keep the tensor and completion port buffers with their registers
+set group [$block findGroup tensor_ports]
+foreach port [$block getBTerms] {
+    if {[string match {tbuf_*} [$port getName]] || [string match {cpl_*} [$port getName]]} {
+        foreach iterm [[$port getNet] getITerms] {
+            $group addInst [$iterm getInst]
+        }
+    }
+}
+
+# Repair slew and load, the scan enable included
 estimate_parasitics -placement
 repair_design -case_ports
 

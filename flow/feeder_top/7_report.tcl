@@ -2,9 +2,7 @@
 
 source flow/feeder_top/settings.tcl
 source flow/common/stage.tcl
-if {[file exists $partition_lib]} {
-    read_liberty $partition_lib
-}
+read_liberty $partition_lib
 open_stage $build_dir/6_stitch.odb
 file mkdir $build_dir/reports
 
@@ -57,21 +55,23 @@ set top_y [lindex $top_row 0 1]
 set west_x [lindex $bottom_row 0 0]
 set half_x [expr {($x0 + $notch_x) / 2}]
 set regions [list \
-    "middle channel, west half" [list $x0 $band_y $half_x $top_y] \
-    "middle channel, east half" [list $half_x $band_y $notch_x $top_y] \
-    "band under the notch" [list $notch_x $band_y $x1 $middle_y]]
+    "middle channel, west half" [list [list $x0 $band_y $half_x $top_y]] \
+    "middle channel, east half" [list [list $half_x $band_y $notch_x $top_y]] \
+    "band under the notch" [list [list $notch_x $band_y $x1 $middle_y]]]
 for {set column 1} {$column < [llength $bottom_row]} {incr column} {
-    lappend regions "bottom channel $column-[expr {$column + 1}]" [list \
-        [lindex $bottom_row [expr {$column - 1}] 2] $y0 [lindex $bottom_row $column 0] $band_y]
+    lappend regions "bottom channel $column-[expr {$column + 1}]" [list [list \
+        [lindex $bottom_row [expr {$column - 1}] 2] $y0 [lindex $bottom_row $column 0] $band_y]]
 }
 for {set column 1} {$column < [llength $top_row]} {incr column} {
-    lappend regions "top channel $column-[expr {$column + 1}]" [list \
-        [lindex $top_row [expr {$column - 1}] 2] $top_y [lindex $top_row $column 0] $y1]
+    lappend regions "top channel $column-[expr {$column + 1}]" [list [list \
+        [lindex $top_row [expr {$column - 1}] 2] $top_y [lindex $top_row $column 0] $y1]]
 }
-lappend regions "channel beside the notch" [list [lindex $top_row end 2] $top_y $notch_x $y1]
-lappend regions "west strip, south" [list $x0 $y0 $west_x $band_y]
-lappend regions "west strip, north" [list $x0 $top_y $west_x $y1]
-lappend regions "east strip" [list [lindex $bottom_row end 2] $y0 $x1 $band_y]
+lappend regions "channel beside the notch" [list [list [lindex $top_row end 2] $top_y $notch_x $y1]]
+lappend regions "west strip, south" [list [list $x0 $y0 $west_x $band_y]]
+lappend regions "west strip, north" [list [list $x0 $top_y $west_x $y1]]
+lappend regions "east strip" [list [list [lindex $bottom_row end 2] $y0 $x1 $band_y]]
+lappend regions "south margin" [lmap edges $bottom_row {list [lindex $edges 0] $y0 [lindex $edges 2] [lindex $edges 1]}]
+lappend regions "north margin" [lmap edges $top_row {list [lindex $edges 0] [lindex $edges 3] [lindex $edges 2] $y1}]
 
 # Measure the density of the top logic in each region
 # Cell area counts every placed cell whose centre lies in the region, and the
@@ -83,7 +83,7 @@ proc overlap {a b} {
 }
 set cell_area [dict create]
 set free_area [dict create]
-foreach {name box} $regions {
+foreach {name boxes} $regions {
     dict set cell_area $name 0.0
     dict set free_area $name 0.0
 }
@@ -91,8 +91,10 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set row_box [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
         [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-    foreach {name region} $regions {
-        dict set free_area $name [expr {[dict get $free_area $name] + [overlap $row_box $region]}]
+    foreach {name boxes} $regions {
+        foreach region $boxes {
+            dict set free_area $name [expr {[dict get $free_area $name] + [overlap $row_box $region]}]
+        }
     }
 }
 foreach inst [$block getInsts] {
@@ -102,18 +104,25 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-    foreach {name region} $regions {
-        lassign $region rx0 ry0 rx1 ry1
-        if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
-            set area [expr {[$box getDX] * [$box getDY] / $dbu / $dbu}]
-            dict set cell_area $name [expr {[dict get $cell_area $name] + $area}]
+    set area [expr {[$box getDX] * [$box getDY] / $dbu / $dbu}]
+    set found 0
+    foreach {name boxes} $regions {
+        foreach region $boxes {
+            lassign $region rx0 ry0 rx1 ry1
+            if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+                dict set cell_area $name [expr {[dict get $cell_area $name] + $area}]
+                set found 1
+                break
+            }
+        }
+        if {$found} {
             break
         }
     }
 }
 set density_report [open $build_dir/reports/channel_density.rpt w]
 puts $density_report [format "%-28s %10s %10s %8s" region "cells um2" "free um2" density]
-foreach {name region} $regions {
+foreach {name boxes} $regions {
     set free [dict get $free_area $name]
     if {$free < 1.0} {
         continue

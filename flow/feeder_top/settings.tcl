@@ -12,12 +12,12 @@ set partition_lef build/decode_part/decode_part.lef
 set partition_lib build/decode_part/decode_part_slow.lib
 
 # Floorplan
-set core_margin 4.32
+set edge_margin 4.32
 set column_channel 12
 set row_channel 12
 set strip_west 14
 set strip_east 14
-set macro_halo {1.08 0.54}
+set macro_halo {0.54 0.54}
 set tap_distance 20
 
 # Pins
@@ -31,7 +31,7 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # Placement
-set place_density 0.55
+set place_density 0.45
 
 # Scan
 set scan_chains 8

@@ -309,6 +309,8 @@ CASES = [
      "chain 7 not stitched"),
     ("part_good.def", "decode_part", "part_settings_m6.tcl", None, "routing layer setting",
      "settings that let the partition route on M6"),
+    ("part_good.def", "decode_part", "part_settings_command.tcl", None, "cannot parse",
+     "settings that run a command, which the check cannot read"),
     ("part_missing.def", "decode_part", "part_settings.tcl", None, "is missing",
      "a DEF that does not exist"),
 ]
@@ -323,6 +325,8 @@ def main():
         handle.write(PART_SETTINGS)
     with open(os.path.join(HERE, "part_settings_m6.tcl"), "w") as handle:
         handle.write(PART_SETTINGS.replace("max_routing_layer M5", "max_routing_layer M6"))
+    with open(os.path.join(HERE, "part_settings_command.tcl"), "w") as handle:
+        handle.write(PART_SETTINGS + "puts \"routing up to $max_routing_layer\"\n")
     baselines = {"feeder_top": top_layout(), "decode_part": part_layout()}
     table = []
     for name, level, settings, fault, expected, note in CASES:
