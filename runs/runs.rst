@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is a run that decided something; its record, where it has one, is
+in this folder under the run's name. Slacks are in ps at SS in mode ``func``
+unless the record says otherwise. Placed runs use wires estimated from
+placement and ideal clocks. Areas are the placed or routed design area,
+macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+   * - synth-first
+     - 2026-12-22
+     - both
+     - synthesis
+     - met by estimate
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,361 and 8,546
+     - n/a
+   * - place-part-first
+     - 2026-12-22
+     - decode_part
+     - global placement, 8 chains stitched
+     - +127.6
+     - 0
+     - +12.6
+     - n/a
+     - n/a
+     - 9,994
+     - 51.3%
+   * - place-top-first
+     - 2026-12-22
+     - feeder_top
+     - global placement, 8 chains stitched
+     - -25.3
+     - -83
+     - +13.4
+     - n/a
+     - n/a
+     - 168,282
+     - n/a

@@ -1,0 +1,112 @@
+# Own checks
+
+.PHONY: own-checks own-checks-part check-scripts \
+	scan-shift-part utilization-part vt-share-part hold-share-part \
+	scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
+	hold-share-final-part hold-share-top clock-arrivals flat-timing
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+FLAT_DIR := $(CHECKS_DIR)/flat
+
+# Kit views that the checks read
+CHECK_KIT := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECK_CELL_LEFS := $(CHECK_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(CHECK_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECK_MACRO_LEFS := $(patsubst %,$(CHECK_KIT)/lef/%.lef,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64)
+CHECK_LIBERTY := $(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+	$(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+CHECK_MODELS := $(wildcard sram/*.sv tb/cells/*.sv)
+
+# Inputs of the final checks, as the sign-off runs export them
+PART_FINAL_NETLIST ?= $(BUILD_DIR)/signoff/$(PART)/layout/final.v
+PART_FINAL_DEF ?= $(BUILD_DIR)/signoff/$(PART)/layout/final.def
+TOP_FINAL_NETLIST ?= $(BUILD_DIR)/signoff/$(TOP)/layout/final.v
+TOP_FINAL_DEF ?= $(BUILD_DIR)/signoff/$(TOP)/layout/final.def
+
+# Run a check with its output kept in the checks folder, and pass on its exit code: $(1) log name, $(2) command
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2); echo $$? >$(CHECKS_DIR)/$(1).code; } 2>&1 | tee $(CHECKS_DIR)/$(1).log; exit $$(cat $(CHECKS_DIR)/$(1).code)
+endef
+
+scan_shift = python3 scripts/scan_shift.py --liberty $(CHECK_LIBERTY) --models $(CHECK_MODELS)
+utilization = python3 scripts/utilization.py
+vt_share = python3 scripts/vt_share.py
+hold_share = python3 scripts/hold_share.py --prefix $(HOLD_BUFFER_PREFIX)
+part_lefs = --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
+top_lefs = --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) $(PART_BUILD)/$(PART).lef
+
+# Checks that run on the placed partition
+own-checks-part: scan-shift-part utilization-part vt-share-part hold-share-part
+
+scan-shift-part: $(PART_BUILD)/$(PART)_placed.v
+	$(call run_check,scan_shift_part,$(scan_shift) --netlist $< --top $(PART) --chains 8 \
+		--out $(CHECKS_DIR)/scan_shift/$(PART)_placed)
+
+utilization-part: $(PART_BUILD)/$(PART).def
+	$(call run_check,utilization_part,$(utilization) --level $(PART) --def $< $(part_lefs))
+
+vt-share-part: $(PART_BUILD)/$(PART).def
+	$(call run_check,vt_share_part,$(vt_share) --def $< $(part_lefs))
+
+hold-share-part: $(PART_BUILD)/$(PART).def
+	$(call run_check,hold_share_part,$(hold_share) --level $(PART) --def $< $(part_lefs))
+
+# Checks of the final layouts of both levels
+# Their inputs come from the sign-off runs, so a missing one fails in the script rather than starting a build.
+own-checks: scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
+	hold-share-final-part hold-share-top clock-arrivals flat-timing
+
+scan-shift-final-part:
+	$(call run_check,scan_shift_final_part,$(scan_shift) --netlist $(PART_FINAL_NETLIST) --top $(PART) --chains 8 \
+		--out $(CHECKS_DIR)/scan_shift/$(PART)_final)
+
+scan-shift-top:
+	$(call run_check,scan_shift_top,$(scan_shift) --netlist $(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST) \
+		--top $(TOP) --chains 72 --out $(CHECKS_DIR)/scan_shift/$(TOP))
+
+utilization-final-part:
+	$(call run_check,utilization_final_part,$(utilization) --level $(PART) --def $(PART_FINAL_DEF) $(part_lefs))
+
+utilization-top:
+	$(call run_check,utilization_top,$(utilization) --level $(TOP) --def $(TOP_FINAL_DEF) $(top_lefs))
+
+vt-share-final:
+	$(call run_check,vt_share_final,$(vt_share) --netlist $(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST) --top $(TOP) \
+		$(top_lefs))
+
+hold-share-final-part:
+	$(call run_check,hold_share_final_part,$(hold_share) --level $(PART) --def $(PART_FINAL_DEF) $(part_lefs))
+
+hold-share-top:
+	$(call run_check,hold_share_top,$(hold_share) --level $(TOP) --def $(TOP_FINAL_DEF) $(top_lefs))
+
+# Flat runs, one session for each corner and mode
+$(FLAT_DIR)/clock_arrivals_%.txt: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	@echo "flat: clock arrivals at $*"
+	@FLAT_CORNER=$* FLAT_REPORT=$@ $(FLAT_TIMER) flow/flat/clock_arrivals.tcl >$(FLAT_DIR)/clock_arrivals_$*.log 2>&1 \
+		|| { tail -20 $(FLAT_DIR)/clock_arrivals_$*.log; rm -f $@; exit 1; }
+	@grep "^flat:" $(FLAT_DIR)/clock_arrivals_$*.log
+
+$(FLAT_DIR)/flat_%.rpt: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	@echo "flat: timing of $*"
+	@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_REPORT=$@ \
+		$(FLAT_TIMER) flow/flat/flat_timing.tcl >$(FLAT_DIR)/flat_$*.log 2>&1 \
+		|| { tail -20 $(FLAT_DIR)/flat_$*.log; rm -f $@; exit 1; }
+	@grep "^flat:" $(FLAT_DIR)/flat_$*.log
+
+clock-arrivals: $(FLAT_DIR)/clock_arrivals_SS.txt $(FLAT_DIR)/clock_arrivals_FF.txt
+	$(call run_check,clock_arrivals,python3 scripts/clock_arrivals.py --report SS=$(word 1,$^) FF=$(word 2,$^) \
+		--handoff $(FLAT_DIR)/clock_arrivals_handoff.tsv)
+
+flat-timing: $(foreach run,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/flat_$(run).rpt)
+	$(call run_check,flat_timing,python3 scripts/flat_timing.py --report \
+		$(foreach run,$^,$(subst _,:,$(patsubst flat_%.rpt,%,$(notdir $(run))))=$(run)))
+
+# Every check on its good and bad cases, and on a copy of the placed partition with one chain broken
+check-scripts: $(PART_BUILD)/$(PART)_placed.v
+	python3 scripts/test_own_checks.py --liberty $(CHECK_LIBERTY) --models $(CHECK_MODELS) \
+		--placed-netlist $< --timer "$(FLAT_TIMER)" --out $(CHECKS_DIR)/cases
