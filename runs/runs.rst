@@ -54,3 +54,14 @@ macros included.
      - n/a
      - 168,282
      - n/a
+   * - place-top-scanports
+     - 2026-12-22
+     - feeder_top
+     - global placement, 8 chains stitched
+     - -19.0
+     - -30.2
+     - +8.0
+     - n/a
+     - n/a
+     - 168,542
+     - 89.4% of the L
