@@ -8,7 +8,9 @@ coefficients for every 8x8 block to the NPU tensor buffer. Every segment ends
 with exactly one completion. This page gives what you see at the ports of
 ``feeder_top`` and of the partition ``decode_part``, fully enough to build a
 model or a testbench from it. Every interface runs on the one clock ``clk``
-and every transfer happens at a rising edge.
+and every transfer happens at a rising edge. The feeder has no
+software-visible registers: its tables and segment descriptors arrive in band,
+as packets on the ingress.
 
 Top-level ports
 ---------------
