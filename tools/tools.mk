@@ -57,6 +57,7 @@ part_input_report_clock := $(PART_BUILD)/15_final.odb
 
 # Scripts that a stage sources beside its own, settings and the common ones
 part_sources_8_cts := flow/$(PART)/clock.tcl
+part_sources_14_eco := flow/$(PART)/clock.tcl
 part_sources_report_clock := flow/$(PART)/clock.tcl
 
 PART_STAGES := 1_floorplan 2_grid 3_pins 4_scan 5_place 6_stitch 8_cts 9_repair 10_hold 11_hold_shift \
