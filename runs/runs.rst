@@ -65,3 +65,47 @@ macros included.
      - n/a
      - 168,542
      - 89.4% of the L
+   * - route-part-rail-gap
+     - 2026-12-22
+     - decode_part
+     - detailed route
+     - +59.0 at global route
+     - 0
+     - +29.1 at global route
+     - 0
+     - 3 router markers
+     - not recorded
+     - not recorded
+   * - cts-part-macro-branch
+     - 2026-12-22
+     - decode_part
+     - final database, trial tree
+     - +169.2
+     - 0
+     - +30.6
+     - 0
+     - 0 router markers, no deck run
+     - 10,070
+     - 51.7%
+   * - signoff-part-first
+     - 2026-12-22
+     - decode_part
+     - whole sign-off
+     - +154.7
+     - 0
+     - +30.4
+     - 0
+     - 0
+     - 10,071
+     - 51.7%
+   * - signoff-part-routed
+     - 2026-12-22
+     - decode_part
+     - whole sign-off
+     - +173.5
+     - 0
+     - +30.8
+     - 0
+     - 0
+     - 10,082
+     - 51.8%

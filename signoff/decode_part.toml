@@ -52,4 +52,5 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 
 [files]
 synth = "build/decode_part/synth/decode_part.v"
-def = "build/decode_part/decode_part.def"
+def = "build/decode_part/decode_part_final.def"
+gds = "build/decode_part/decode_part.gds"

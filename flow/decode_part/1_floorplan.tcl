@@ -66,14 +66,33 @@ place_macro -macro_name [lindex $segment_rams 1] -location [list $east_x 0] -ori
 set context_x [expr {round(($die_width - $context_width) / 2 / $site_width) * $site_width}]
 place_macro -macro_name $context_ram -location [list $context_x 0] -orientation R0
 
+# Return the M4 track at or just below y that keeps a macro of this height clear of the rails beyond its edges
+# The register files are no whole number of rows high. The grid's via stacks
+# from the M2 rails to the M5 straps widen on M4 to about 0.07 um from the
+# rail, so each edge is kept 0.1 um from the row boundary beyond it.
+proc clear_of_rails {y height} {
+    global track_pitch
+    set row_height 0.27
+    set track [expr {floor($y / $track_pitch)}]
+    for {set step 0} {$step < 20} {incr step} {
+        set bottom [expr {($track - $step) * $track_pitch}]
+        set below [expr {fmod($bottom, $row_height)}]
+        set above [expr {$row_height - fmod($bottom + $height, $row_height)}]
+        if {$below >= 0.1 && $above >= 0.1 && $above <= $row_height - 0.03} {
+            return $bottom
+        }
+    }
+    error "no place clear of the rails below $y for a macro $height um high"
+}
+
 # Place the register files in the north half, under the band for the link and block-out logic
 # A channel of 14 um is left for the pins of each lookup column.
 set band_height 30.0
 set channel_width 14.0
 set quant_x [expr {ceil(($ram_width + $channel_width) / $site_width) * $site_width}]
-set quant_y [expr {round(($die_height - $band_height - $quant_height) / $track_pitch) * $track_pitch}]
+set quant_y [clear_of_rails [expr {$die_height - $band_height - $quant_height}] $quant_height]
 set coefficient_x [expr {floor(($east_x - $channel_width - $coefficient_width) / $site_width) * $site_width}]
-set coefficient_y [expr {round(($die_height - $band_height - $coefficient_height) / $track_pitch) * $track_pitch}]
+set coefficient_y [clear_of_rails [expr {$die_height - $band_height - $coefficient_height}] $coefficient_height]
 place_macro -macro_name $quant_regfile -location [list $quant_x $quant_y] -orientation MY
 place_macro -macro_name $coefficient_regfile -location [list $coefficient_x $coefficient_y] -orientation R0
 

@@ -18,10 +18,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid of M1 and M2 rails and M5 straps, which the top joins from M6
+# A register file is 8.4 um wide, so straps at 5.4 um cross it once, and its
+# current then comes through the 18 vias of that one strap pair (0.9% drop
+# against the 0.5% share). At 2.7 um every macro is crossed at least three
+# times, for 12% of the M5 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2 \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2 \
     -snap_to_grid -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -33,6 +33,5 @@ place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_i
 
 save_stage 3_pins
 
-# Write the abstract and the floorplan for the top
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+# Write the floorplan for the top
 write_def $build_dir/${design}_floorplan.def

@@ -31,6 +31,38 @@ set pin_layer M5
 # Macros by the instance names of their units
 set lookup_pattern *_level*
 set segment_pattern *segment*
+set loop_pattern u_engine.*
 
 # Scan
 set scan_chains 8
+
+# Clock tree
+# LVT buffers of 12 drives at the root and the trunk keep the tree well
+# under its 280 ps share of the insertion delay. The skew bound leaves half
+# of the 80 ps limit to routing, since the tree builder otherwise spends
+# skew on timing.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_leaf_size 32
+
+# Macro clock buffers, and the gap to their registers' arrivals that keeps a feed at the leaf level, in ps
+set macro_clock_buffers {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_clock_tolerance 5.0
+
+# Timing repair, in ps
+# Hold inside a block reads 4 to 6 ps worse in flat timing with its parent
+# than alone, so the flow repairs to 10 ps before routing and to 5 ps on the
+# extracted layout.
+set setup_margin 10.0
+set hold_margin 10.0
+set eco_hold_margin 5.0
+
+# Fill
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# Clock targets, in ps
+set insertion_limit 280.0
+set skew_limit 80.0
+set lookup_gap_limit 15.0
