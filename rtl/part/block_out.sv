@@ -203,11 +203,13 @@ module block_out (
     assign done_release = out_valid && out_kind == BEAT_COMPLETION;
 
     // Queue checks
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     credits_within_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        credits <= 4'(BEAT_CREDITS));
+        $past(rst_n, 8) === 1'b1 |-> (credits <= 4'(BEAT_CREDITS)));
     ready_within_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        blocks_ready <= 4'd8);
+        $past(rst_n, 8) === 1'b1 |-> (blocks_ready <= 4'd8));
     one_completion_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        segment_done |-> !completion_pending);
+        $past(rst_n, 8) === 1'b1 && (segment_done) |-> !completion_pending);
 
 endmodule

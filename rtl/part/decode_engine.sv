@@ -429,9 +429,11 @@ module decode_engine
     );
 
     // Check the receiver's fields
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        desc_valid |-> desc_length != 14'd0 && desc_length <= 14'(SEGMENT_BYTES_MAX));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) close_valid |-> close_bytes <= 14'(SEGMENT_BYTES_MAX));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) table_valid |-> !active_valid);
+        $past(rst_n, 8) === 1'b1 && (desc_valid) |-> desc_length != 14'd0 && desc_length <= 14'(SEGMENT_BYTES_MAX));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (close_valid) |-> close_bytes <= 14'(SEGMENT_BYTES_MAX));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (table_valid) |-> !active_valid);
 
 endmodule

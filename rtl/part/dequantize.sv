@@ -363,11 +363,13 @@ module dequantize (
     assign segment_done  = write_done;
 
     // Intake checks
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     taken_within_ring: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        buffers_taken <= 4'd8);
+        $past(rst_n, 8) === 1'b1 |-> (buffers_taken <= 4'd8));
     release_only_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        block_release |-> buffers_taken != 4'd0);
+        $past(rst_n, 8) === 1'b1 && (block_release) |-> buffers_taken != 4'd0);
     done_release_only_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        done_release |-> done_busy);
+        $past(rst_n, 8) === 1'b1 && (done_release) |-> done_busy);
 
 endmodule

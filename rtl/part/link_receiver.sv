@@ -312,7 +312,9 @@ module link_receiver (
     end
 
     // Link checks
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     owed_within_credits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        credits_owed <= 5'(LINK_CREDITS));
+        $past(rst_n, 8) === 1'b1 |-> (credits_owed <= 5'(LINK_CREDITS)));
 
 endmodule

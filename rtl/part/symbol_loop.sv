@@ -498,13 +498,15 @@ module symbol_loop
     assign switch_now = (switch_go || (finish_go && finish_ok)) && activate;
 
     // The incoming segment reads its table in the cycle after the switch.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) switch_now |=> table_read);
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (switch_now) |=> table_read);
 
     // The outgoing segment read its last table within the 9 cycles before that, unless output was held.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        switch_now && $past(rst_n, 8)
+        $past(rst_n, 8) === 1'b1 && (switch_now
         && $past(post_ready, 1) && $past(post_ready, 2) && $past(post_ready, 3) && $past(post_ready, 4)
-        && $past(post_ready, 5) && $past(post_ready, 6) && $past(post_ready, 7) && $past(post_ready, 8)
+        && $past(post_ready, 5) && $past(post_ready, 6) && $past(post_ready, 7) && $past(post_ready, 8))
         |-> $past(table_read, 1) || $past(table_read, 2) || $past(table_read, 3) || $past(table_read, 4)
             || $past(table_read, 5) || $past(table_read, 6) || $past(table_read, 7) || $past(table_read, 8));
 

@@ -135,11 +135,13 @@ module descriptor_queue #(
     assign head_tag = tag[head];
 
     // Queue checks
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        push |-> !full);
+        $past(rst_n, 8) === 1'b1 && (push) |-> !full);
     no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        pop |-> !empty);
+        $past(rst_n, 8) === 1'b1 && (pop) |-> !empty);
     head_mark_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !empty |-> (head_aborted == aborted_span[head]));
+        $past(rst_n, 8) === 1'b1 && (!empty) |-> (head_aborted == aborted_span[head]));
 
 endmodule

@@ -158,7 +158,9 @@ module ingress_stage (
     end
 
     // Buffer checks
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        write |-> (count < 2'(DEPTH)) || pop);
+        $past(rst_n, 8) === 1'b1 && (write) |-> (count < 2'(DEPTH)) || pop);
 
 endmodule

@@ -132,11 +132,13 @@ module link_stage (
     end
 
     // Link checks
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     staging_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        push |-> (count < 3'(DEPTH)) || pop);
+        $past(rst_n, 8) === 1'b1 && (push) |-> (count < 3'(DEPTH)) || pop);
     credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        credits <= 5'(LINK_CREDITS));
+        $past(rst_n, 8) === 1'b1 |-> (credits <= 5'(LINK_CREDITS)));
     bundle_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        push |-> (bundle_count != 3'd0) && (bundle_count <= 3'd4));
+        $past(rst_n, 8) === 1'b1 && (push) |-> (bundle_count != 3'd0) && (bundle_count <= 3'd4));
 
 endmodule

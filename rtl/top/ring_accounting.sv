@@ -102,9 +102,11 @@ module ring_accounting (
     assign idle = held == 3'd0;
 
     // Accounting checks
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     reserve_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        reserve |-> has_slot && (reserve_lines != 10'd0) && (reserve_lines <= free_lines));
+        $past(rst_n, 8) === 1'b1 && (reserve) |-> has_slot && (reserve_lines != 10'd0) && (reserve_lines <= free_lines));
     finish_of_held_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        finish |-> ((finish_slot - release_slot) < 6'(held)) && !finished[finish_slot[1:0]]);
+        $past(rst_n, 8) === 1'b1 && (finish) |-> ((finish_slot - release_slot) < 6'(held)) && !finished[finish_slot[1:0]]);
 
 endmodule

@@ -800,11 +800,13 @@ module scheduler #(
     // ------------------------------------------------------------------
     // Scheduler checks
 
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     one_bundle_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        commit |-> !go);
+        $past(rst_n, 8) === 1'b1 && (commit) |-> !go);
     staging_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (issue & ~link_open) == '0);
+        $past(rst_n, 8) === 1'b1 |-> ((issue & ~link_open) == '0));
     quant_use_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        finish_q_valid |-> (quant_use[finish_q_luma] != 9'd0) && (quant_use[finish_q_chroma] != 9'd0));
+        $past(rst_n, 8) === 1'b1 && (finish_q_valid) |-> (quant_use[finish_q_luma] != 9'd0) && (quant_use[finish_q_chroma] != 9'd0));
 
 endmodule

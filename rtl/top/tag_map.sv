@@ -109,7 +109,9 @@ module tag_map (
     assign any_live = |live;
 
     // Writers never meet
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        dispatch_write |-> !state_write && !progress_write);
+        $past(rst_n, 8) === 1'b1 && (dispatch_write) |-> !state_write && !progress_write);
 
 endmodule

@@ -305,11 +305,13 @@ module tensor_writer
     end
 
     // Output rules
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     tbuf_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (rst_n && tbuf_valid && !tbuf_ready) |=> (tbuf_valid && $stable(tbuf_data) && $stable(tbuf_addr)));
+        $past(rst_n, 8) === 1'b1 && ((rst_n && tbuf_valid && !tbuf_ready)) |=> (tbuf_valid && $stable(tbuf_data) && $stable(tbuf_addr)));
     cpl_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (rst_n && cpl_valid && !cpl_ready) |=> (cpl_valid && $stable({cpl_id, cpl_stream, cpl_status})));
+        $past(rst_n, 8) === 1'b1 && ((rst_n && cpl_valid && !cpl_ready)) |=> (cpl_valid && $stable({cpl_id, cpl_stream, cpl_status})));
     finish_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (rst_n && finish_valid && !finish_ready) |=> finish_valid);
+        $past(rst_n, 8) === 1'b1 && ((rst_n && finish_valid && !finish_ready)) |=> finish_valid);
 
 endmodule

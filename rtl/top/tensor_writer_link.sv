@@ -253,19 +253,21 @@ module tensor_writer_link
     end
 
     // Link rules
+    // Checks start eight cycles after reset ends, because before its reset arrives
+    // through the reset pipeline a register can hold any value.
     line_end_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        line_done == (coefficient_write && (write_beat == 2'(LINE_BEATS - 1))));
+        $past(rst_n, 8) === 1'b1 |-> (line_done == (coefficient_write && (write_beat == 2'(LINE_BEATS - 1)))));
     beat_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        coefficient_write |-> !slot_full[write_slot]);
+        $past(rst_n, 8) === 1'b1 && (coefficient_write) |-> !slot_full[write_slot]);
     line_address_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (coefficient_write && (write_beat != 2'd0)) |-> (in_addr == slot_addr[write_slot]));
+        $past(rst_n, 8) === 1'b1 && ((coefficient_write && (write_beat != 2'd0))) |-> (in_addr == slot_addr[write_slot]));
     completion_on_line_boundary: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        completion_write |-> (write_beat == 2'd0));
+        $past(rst_n, 8) === 1'b1 && (completion_write) |-> (write_beat == 2'd0));
     completion_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        completion_write |-> (completion_count < 4'(COMPLETION_DEPTH)));
+        $past(rst_n, 8) === 1'b1 && (completion_write) |-> (completion_count < 4'(COMPLETION_DEPTH)));
     credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        credit_count <= 4'(BEAT_CREDITS));
+        $past(rst_n, 8) === 1'b1 |-> (credit_count <= 4'(BEAT_CREDITS)));
     lines_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        (line_done && !line_accepted) |-> (lines_outstanding != 2'd3));
+        $past(rst_n, 8) === 1'b1 && ((line_done && !line_accepted)) |-> (lines_outstanding != 2'd3));
 
 endmodule
