@@ -24,6 +24,7 @@ TARGET_HUFFMAN = 0
 TARGET_QUANT = 1
 
 SEGMENT_BYTES_MAX = 8192
+FULL_KEEP = 0xFFFF
 QUANT_SLOTS = 8
 QUANT_BEATS = 4
 DATA_BYTES_MAX = 64
@@ -113,13 +114,19 @@ class Packet:
         return bytes(result)
 
 
-def packets(events):
-    """Group beats into whole packets; yield Packet or Reset, dropping cut packets."""
+def packets(events, marks=False):
+    """Group beats into whole packets; yield Packet or Reset, dropping cut packets.
+
+    With marks, ExpectIdle events are passed on in their place as well.
+    """
     current = []
     for event in events:
         if isinstance(event, Reset):
             current = []
             yield event
+        elif isinstance(event, ExpectIdle):
+            if marks:
+                yield event
         elif isinstance(event, Beat):
             current.append(event)
             if event.last:
@@ -355,11 +362,16 @@ class FeederModel:
         self.tags = {}
         self.events = []
         self.most_live = 0
+        self.measured = None
 
     def run(self, events, allow_open=False):
-        for item in packets(events):
+        for item in packets(events, marks=True):
             if isinstance(item, Reset):
                 self.clear()
+            elif isinstance(item, ExpectIdle):
+                # The measured phase ends at the first expect_idle after the last reset
+                if self.measured is None:
+                    self.measured = len(self.events)
             else:
                 self.packet(item)
         for state in self.tags.values():
@@ -374,8 +386,7 @@ class FeederModel:
         if kind == KIND_TABLE:
             self.table(packet)
         elif kind == KIND_DESCRIPTOR:
-            if len(packet.beats) != 1:
-                raise ModelError("a descriptor with payload beats is unspecified")
+            # Payload beats after a descriptor are dropped without a completion
             self.descriptor(packet.header)
         elif kind == KIND_DATA:
             self.data(packet)
@@ -398,7 +409,10 @@ class FeederModel:
         elif target == TARGET_QUANT:
             self.quant_valid[slot] = False
 
+        # A payload beat that is not fully kept makes the packet the wrong length
         beats = len(packet.payload)
+        if any(beat.keep != FULL_KEEP for beat in packet.payload):
+            legal = False
         if legal and target == TARGET_HUFFMAN and beats == IMAGE_LINES:
             self.image = ImageLookup([beat.data for beat in packet.payload])
             self.huffman_valid = True
@@ -475,8 +489,16 @@ class FeederModel:
         decoded = {}
         stats = {"symbols": 0, "bits": 0, "long_codes": 0, "segments": 0, "blocks": 0}
         lengths = {}
+        measured = len(self.events) if self.measured is None else self.measured
 
-        for kind, item in self.events:
+        def close_measured_phase():
+            stats["measured_symbols"] = stats["symbols"]
+            stats["measured_bits"] = stats["bits"]
+            stats["measured_completions"] = len(completions)
+
+        for position, (kind, item) in enumerate(self.events):
+            if position == measured:
+                close_measured_phase()
             if kind == "notice":
                 completions.append(item)
                 continue
@@ -509,6 +531,8 @@ class FeederModel:
             for length, number in result.code_lengths.items():
                 lengths[length] = lengths.get(length, 0) + number
 
+        if measured == len(self.events):
+            close_measured_phase()
         stats["decoders_used"] = min(self.decoders, self.most_live)
         stats["lines"] = len(writes)
         stats["completions"] = len(completions)

@@ -3,11 +3,10 @@
 from collections import Counter, deque
 from dataclasses import dataclass, field
 
-from .feeder import (Beat, ExpectIdle, Reset, Wait, KIND_DATA, KIND_DESCRIPTOR, KIND_TABLE,
+from .feeder import (Beat, ExpectIdle, Reset, Wait, FULL_KEEP, KIND_DATA, KIND_DESCRIPTOR, KIND_TABLE,
                      TARGET_HUFFMAN, TARGET_QUANT, IMAGE_LINES, QUANT_BEATS, SEGMENT_BYTES_MAX,
                      packets)
 
-FULL_KEEP = 0xFFFF
 QUEUE_DEPTH = 24
 TAGS = 32
 
@@ -197,7 +196,8 @@ class Upstream:
                 return tag
         raise ValueError("no free tag")
 
-    def describe(self, plan, deliberate=False):
+    def describe(self, plan, deliberate=False, payload=0):
+        """Send a descriptor, with as many zero payload beats as asked."""
         if plan.tag is None:
             plan.tag = self.free_tag()
         if plan.tag in self.live:
@@ -206,7 +206,11 @@ class Upstream:
             self.forget(self.live[plan.tag])
         if len(self.unopened) >= QUEUE_DEPTH:
             raise ValueError("more than %d described segments would be unopened" % QUEUE_DEPTH)
-        self.stream.add(plan.descriptor())
+        beats = plan.descriptor()
+        if payload:
+            beats[0].last = 0
+            beats.extend(Beat(int(index == payload - 1), FULL_KEEP, 0) for index in range(payload))
+        self.stream.add(beats)
         self.live[plan.tag] = plan
         self.unopened.append(plan)
 

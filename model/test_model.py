@@ -8,8 +8,8 @@ from pathlib import Path
 
 from . import cases, selftest
 from .__main__ import main
-from .feeder import bf16, parse_ingress
-from .huffman import ANNEX_K_TABLES
+from .feeder import NO_SEGMENT, OK, REJECTED, FeederModel, bf16, parse_ingress
+from .huffman import ANNEX_K_TABLES, compile_image
 from .jpeg import ZIGZAG
 from .packets import Upstream, check_upstream, quant_packet
 
@@ -92,6 +92,46 @@ class RuleCheckTest(unittest.TestCase):
         upstream.describe(second)
         with self.assertRaises(ValueError):
             upstream.packet(second)
+
+
+class ModelRuleTest(unittest.TestCase):
+    def run_model(self, upstream):
+        return FeederModel(8).run(parse_ingress(upstream.stream.text("# unit")))
+
+    def loaded(self):
+        upstream = Upstream()
+        upstream.huffman(compile_image(ANNEX_K_TABLES))
+        upstream.quant(0, [1] * 64)
+        upstream.quant(1, [2] * 64)
+        return upstream
+
+    def test_measured_phase_ends_at_first_expect_idle(self):
+        upstream = self.loaded()
+        upstream.send(small_plans(3), ahead=8)
+        upstream.expect_idle(3)
+        upstream.send(small_plans(2, seed=2)[:1], ahead=8)
+        stats = self.run_model(upstream).stats
+        self.assertEqual(stats["measured_completions"], 3)
+        self.assertEqual(stats["completions"], 4)
+        self.assertLess(stats["measured_symbols"], stats["symbols"])
+
+    def test_table_beat_not_fully_kept(self):
+        upstream = self.loaded()
+        beats = quant_packet(1, [3] * 64)
+        beats[2].keep = 0x00FF
+        upstream.table(beats)
+        plan = small_plans(1)[0]
+        upstream.send([plan])
+        statuses = [completion.status for completion in self.run_model(upstream).completions]
+        self.assertEqual(statuses, [NO_SEGMENT, REJECTED])
+
+    def test_descriptor_payload_dropped(self):
+        upstream = self.loaded()
+        plan = small_plans(1)[0]
+        upstream.describe(plan, payload=2)
+        upstream.send()
+        outcome = self.run_model(upstream)
+        self.assertEqual([completion.status for completion in outcome.completions], [OK])
 
 
 class CaseCheckTest(unittest.TestCase):

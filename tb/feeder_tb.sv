@@ -108,8 +108,10 @@ module feeder_tb;
     completion_t completions [$];
     bit completion_seen [$];
     longint stat_symbols = 0;
-    longint stat_bits = 0;
     longint stat_decoders = 0;
+    longint measured_symbols = 0;
+    longint measured_bits = 0;
+    int measured_completions = 0;
 
     // Monitor state
     int cycle = 0;
@@ -137,7 +139,8 @@ module feeder_tb;
     int completions_matched = 0;
     int first_beat_cycle = -1;
     int window_start = -1;
-    int last_completion_cycle = -1;
+    int measured_end_cycle = -1;
+    real measured_end_ns = 0.0;
     int stall_cycles = 0;
 
     // Driver state
@@ -346,10 +349,14 @@ module feeder_tb;
             end else if ($sscanf(text, "%s %d", name, value) == 2) begin
                 if (name == "symbols") begin
                     stat_symbols = value;
-                end else if (name == "bits") begin
-                    stat_bits = value;
                 end else if (name == "decoders_used") begin
                     stat_decoders = value;
+                end else if (name == "measured_symbols") begin
+                    measured_symbols = value;
+                end else if (name == "measured_bits") begin
+                    measured_bits = value;
+                end else if (name == "measured_completions") begin
+                    measured_completions = int'(value);
                 end
             end
         end
@@ -368,7 +375,7 @@ module feeder_tb;
         if (last_window()) begin
             first_beat_cycle = -1;
             window_start = -1;
-            last_completion_cycle = -1;
+            measured_end_cycle = -1;
         end
     endtask
 
@@ -448,7 +455,14 @@ module feeder_tb;
         if (!last_window()) begin
             return;
         end
-        last_completion_cycle = cycle;
+        if (completions_since_reset == measured_completions) begin
+            measured_end_cycle = cycle;
+            measured_end_ns = $realtime;
+            if (throughput_run) begin
+                $display("cycle %0d: measured phase ends with completion %0d at %.1f ns", cycle,
+                         measured_completions, measured_end_ns);
+            end
+        end
         match = -1;
         foreach (completions[index]) begin
             if (!completion_seen[index] && completions[index].id == id && completions[index].stream == stream
@@ -800,17 +814,25 @@ module feeder_tb;
 
         // Throughput
         if (throughput_run) begin
-            if (window_start >= 0 && last_completion_cycle > window_start && completions_matched == completions.size()) begin
-                cycles = last_completion_cycle - window_start;
-                figure = real'(stat_symbols) * 1000.0 / (real'(cycles) * real'(DECODERS));
-                $display("%s: %0d symbols and %0d bits (%.2f bits per symbol) on %0d decoders in %0d cycles from the first descriptor to the last completion (%0d from the first beat)",
-                         test_name, stat_symbols, stat_bits,
-                         stat_symbols > 0 ? real'(stat_bits) / real'(stat_symbols) : 0.0,
-                         stat_decoders, cycles, last_completion_cycle - first_beat_cycle);
+            if (window_start >= 0 && measured_end_cycle > window_start && completions_matched == completions.size()) begin
+                cycles = measured_end_cycle - window_start;
+                figure = real'(measured_symbols) * 1000.0 / (real'(cycles) * real'(DECODERS));
+                $display("%s: %0d symbols and %0d bits (%.2f bits per symbol) on %0d decoders in %0d cycles from the first descriptor to the last measured completion (%0d from the first beat)",
+                         test_name, measured_symbols, measured_bits,
+                         measured_symbols > 0 ? real'(measured_bits) / real'(measured_symbols) : 0.0,
+                         stat_decoders, cycles, measured_end_cycle - first_beat_cycle);
                 $display("FIGURE %s %.1f", figure_name, figure);
+
+                // Give the end of the measured phase as a window limit for the activity
+                if (test_name == "workload") begin
+                    $display("FIGURE measured_end_ns %.1f", measured_end_ns);
+                end
             end else begin
                 $display("FAULT cycle %0d: no throughput figure, since the run did not complete", cycle);
                 fault_count++;
+                if (first_fault == "") begin
+                    first_fault = "no throughput figure";
+                end
             end
         end
 
