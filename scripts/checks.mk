@@ -53,8 +53,15 @@ hold-share-part: $(PART_BUILD)/$(PART).def
 
 # Checks of the final layouts of both levels
 # Their inputs come from the sign-off runs, so a missing one fails in the script rather than starting a build.
-own-checks: scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
+own-checks: xcheck scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
 	hold-share-final-part hold-share-top clock-arrivals flat-timing
+
+# Four-state reset check of the RTL, and its failure when reset is released too early
+xcheck:
+	python3 scripts/xcheck.py
+
+xcheck-bad:
+	! python3 scripts/xcheck.py --release-early --out $(BUILD_DIR)/bench/xcheck-bad
 
 scan-shift-final-part:
 	$(call run_check,scan_shift_final_part,$(scan_shift) --netlist $(PART_FINAL_NETLIST) --top $(PART) --chains 8 \

@@ -2,6 +2,7 @@
 # Four-state reset check
 
 import argparse
+import glob
 import json
 import os
 import shlex
@@ -27,22 +28,23 @@ def bench_files(design_path, list_path):
             files = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
         return files + [BENCH], []
 
-    # Otherwise take the design's bench files without the other testbench modules
-    print(f"xcheck: reading the bench files of {design_path}")
+    # Otherwise take the macro models, the design's RTL and its bench files without the other testbench modules
+    print(f"xcheck: reading the files of {design_path}")
     with open(design_path) as handle:
         design = json.load(handle)
     bench = design.get("bench") or {}
-    files = bench.get("files") or []
+    files = (design.get("files") or []) + (bench.get("files") or [])
     if not files:
-        fail(f"{design_path} lists no bench files")
+        fail(f"{design_path} lists no files")
+    models = sorted(glob.glob("sram/*.sv"))
     kept = [path for path in files if not path.startswith("tb/") or path.startswith("tb/cells/")]
-    return kept + [BENCH], bench.get("inc") or []
+    return models + kept + [BENCH], (design.get("inc") or []) + (bench.get("inc") or [])
 
 
 def main():
     parser = argparse.ArgumentParser(description="Simulate feeder_top in four states from an unknown start and "
                                                  "fail if a control output is X or Z after reset.")
-    parser.add_argument("--design", default="designs/feeder_top.json", help="design description with the bench files")
+    parser.add_argument("--design", default="design.json", help="design description with the bench files")
     parser.add_argument("--files", help="file list to use instead, one path a line, without the check's own bench")
     parser.add_argument("--simulator", default=os.environ.get("FOUR_STATE_SIM", ""),
                         help="four-state simulator command with the fields {files}, {top} and {plusargs}; "
