@@ -109,3 +109,14 @@ macros included.
      - 0
      - 10,082
      - 51.8%
+   * - signoff-part-pass
+     - 2026-12-22
+     - decode_part
+     - whole sign-off, SIGNOFF PASS
+     - +173.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,082
+     - 51.8%
