@@ -217,3 +217,75 @@ Second review
      - Status ``NO_SEGMENT`` (6), with ``cpl_id`` and ``cpl_stream`` 0 and
        naming no segment; one completion for each dropped packet.
      - run ``errors``
+
+Third review
+------------
+
+The plan was reviewed once more after the first layouts, with the changes
+that synthesis and placement forced on it: smaller partitions, a larger top,
+four unreleased segments per decoder, no receive FIFO in the partition, scan
+port registers, the stretched reset and the two new statuses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - Eight 8,192-byte segments are open, one on each decoder, and 24
+       descriptors fill the queue. A descriptor that names the tag of a
+       queued segment waits at the full queue before it is rejected, so the
+       ingress stops ahead of the open segments' data and nothing can finish.
+     - serious
+     - Open. Every rejection, the abort of a live tag included, must be
+       decided without a queue entry, and an aborted entry freed at once.
+     - not yet covered; listed in the pending list
+   * - DR-25
+     - A switch to a segment that has never run starts from an empty bit
+       window. The ring read, the line load and four bytes of unstuffing put
+       its first decoding table read up to 10 cycles after the outgoing
+       segment's last symbol, over the 9 that the architecture fixes.
+     - moderate
+     - Open. The shadow must also take the new segment's first line and
+       unstuff it ahead of the switch.
+     - not yet covered; listed in the pending list
+   * - DR-26
+     - Two columns of 84 um macros need 168 um of height, so the 1.5:1 limit
+       needs 112 um of width, and with 13,400 cells the routed partition
+       cannot reach 54% utilization.
+     - moderate
+     - Open. A south row of facing macro pairs would reach 54% but narrows
+       the pin channels of DR-10.
+     - utilization script, 51.8% on the routed partition
+   * - DR-27
+     - About 441 um of trunk from the south clock port to the farthest
+       partition pin takes about 294 ps at the plan's wire figure, over the
+       top's 280 ps share.
+     - moderate
+     - The partition's tree measures 196 ps at SS, under its 280 ps share,
+       so the 595 ps total is checked as a whole, without derates.
+     - clock arrival script on the flat extracted run (not yet run)
+   * - DR-28
+     - The reset pages disagreed on the edge at which the partitions leave
+       reset and on the edge at which ``s_axis_tready`` rises.
+     - moderate
+     - The pages now give one edge table, counted from edge 0.
+     - testbench reset check of edge 28 in every run
+   * - DR-29
+     - The top page said that only the partitions' scan outputs have port
+       registers, while the plan gave both ways, which changes every
+       partition chain's length at the top.
+     - minor
+     - The pages now give a port register each way, two more cycles a chain.
+     - scan shift simulation through all 72 chains
+   * - DR-30
+     - The beat credit loop uses 14 of the 16 cycles that one beat every two
+       cycles allows, so a line that waits at the writer's arbiter stalls its
+       decoder.
+     - minor
+     - Open for measurement with all links sending blocks of eight symbols.
+     - run ``workload`` (479.1 with every decoder busy)

@@ -45,8 +45,9 @@ Follow these steps after every reset of the feeder:
 1. Stop the packet that you were sending when the reset came. Send none of
    its remaining beats, and start again with a header beat. A beat that
    follows on after the reset would be parsed as a header.
-2. Wait for ``s_axis_tready``. It rises 28 cycles after the first edge at
-   which ``rst_n`` is sampled high.
+2. Wait for ``s_axis_tready``. Counting the first edge at which ``rst_n`` is
+   sampled high as edge 0, it is high from the cycle after edge 27, so the
+   first beat is taken at edge 28.
 3. Load the Huffman image and every quantization slot that your descriptors
    will name. Reset cleared every table valid flag, and a descriptor that needs
    a table that is not valid is rejected.

@@ -340,15 +340,15 @@ feeder has new output. Any reset width of one cycle or more gives the same
 result: the top logic stays in reset until no beat or credit from before the
 reset can reach it.
 
-Reset timing (cycles counted from the first rising edge at which ``rst_n`` is
-sampled high after a reset):
+Reset timing (edges counted from the first rising edge at which ``rst_n`` is
+sampled high after a reset, which is edge 0):
 
-==============================  ============
-Event                           Cycle
-==============================  ============
-``s_axis_tready`` first high    28
-first descriptor accepted       same cycle as ``s_axis_tready``
-==============================  ============
+==============================  ================================
+Event                           Edge
+==============================  ================================
+``s_axis_tready`` high          from the cycle after edge 27
+first beat accepted             at edge 28
+==============================  ================================
 
 Throughput
 ----------

@@ -67,7 +67,7 @@ their test enable on ``scan_en``.
 Floorplan
 ---------
 
-Partition. The partition is a rectangle of about 122 by 180 um (aspect 1.48),
+Partition. The partition is a rectangle of 114.0 by 170.6 um (aspect 1.496),
 with every port on its north edge on M5. Its seven macros take 7,690 um2: four
 ``fakeram_256x128`` of 16.7 by 84 um, one ``fakeram7_64x256`` of 33.3 by
 46.8 um, one ``fakeregfile_64x64`` of 8.4 by 28 um and one
@@ -78,12 +78,15 @@ symbol loop, and the segment buffer pair in the south half beside fetch. The
 context RAM stands along the south edge between the columns. The two register
 files stand in the north half beside dequantize and block out, which leaves
 the south row room for its pin channels. Utilization counts cells and macros
-over the core on the routed partition and must come to 54%. The outline
-allows for scan flops and for 8 to 24% growth from the scan netlist to
-routing. Partitions route on M1 to M5 and bring their supply straps out on
+over the core on the routed partition, and the requirements ask for 54%. The
+two columns of 84 um macros need 168 um of height, and the 1.5:1 limit then
+needs at least 112 um of width, so with the logic at about half its planned
+size the routed partition comes to 51.8%. A south row of the four macros in
+facing pairs would allow 54%, at the cost of the pin channels that DR-10
+protects, and is not built. Partitions route on M1 to M5 and bring their supply straps out on
 M5.
 
-Top. The top is an L inside a box of about 666 by 380 um (1.75 to 1). Its
+Top. The top is an L inside a box of 651.0 by 361.8 um (1.799 to 1). Its
 northeast corner, 40% of the width and half the height, belongs to the NPU
 tensor buffer, and nothing of the feeder is placed or routed there. The
 partitions stand in a grid of five columns and two rows, without the two
@@ -103,9 +106,12 @@ notch can be added if the top logic's density there is too high. The top
 routes signals up to M7 and crosses the partitions on M6 and M7. M8 and M9
 carry the top's power mesh.
 
-The box follows from the partition: five columns of 122 um and four channels
-of 12 um come to 658 um, and two rows of 180 um with the middle channel come
-to 372 um, before edge margins.
+The box follows from the partition: five columns of 114.0 um, four channels
+of 11.7 um, a west strip of 13.8 um, an east strip of 11.7 um and edge margins
+come to 651.0 um, and two rows of 170.6 um with the middle channel of 11.9 um
+and the margins come to 361.8 um. The top's logic came to almost three times
+its planned size, so both strips are used and the edge margins hold rows too,
+which leaves the box at the top of its 1.7 to 1.8 range.
 
 Clock distribution
 ------------------
@@ -161,10 +167,13 @@ Sizes
 -----
 
 The partition was planned at 24,000 cells and the top at 16,000, which with
-eight partitions gives 208,000. The locked sign-off limits state 48,000 cells
-for the partition and 32,000 for the top, twice the requirements' estimates.
-The counts of the first synthesis, the choice of ``NUM_DECODERS`` within 6 to
-8 and the corrected sizes are recorded in the run records.
+eight partitions gives 208,000. The first synthesis gave 13,418 cells for the
+partition and 44,925 for the top, so eight decoders come nearest 208,000 at
+152,269 cells, and ``NUM_DECODERS`` stays 8. The corrected planned sizes are
+13,500 cells for the partition and 46,000 for the top. The locked sign-off
+limits state 48,000 cells for the partition and 32,000 for the top, twice the
+requirements' estimates; synthesis may hold 1.5 times those, so the top's
+count lies within them. The run record synth-first gives the counts.
 
 Verification
 ------------

@@ -22,7 +22,7 @@ link staging       ``link_stage``         one for each partition: four beats of 
                                           words with credits, pipeline registers toward the pins
 tensor writer      ``tensor_writer``      per-link gather of four beats into a line, fair
                                           arbitration, ``tbuf_*`` and ``cpl_*`` output registers
-scan ports         ``scan_ports``         port registers of the partitions' scan outputs
+scan ports         ``scan_ports``         port registers of the partitions' scan chains
 top                ``feeder_top``         joins the units and the ``NUM_DECODERS`` partitions
 =================  =====================  ======================================================
 
@@ -291,8 +291,11 @@ top's reset register, and a register by the tensor pins. In the cycle after an
 edge that samples ``rst_n`` low, ``s_axis_tready`` is low through the port
 register, ``tbuf_valid`` and ``cpl_valid`` are low through the register by the
 tensor pins, and the top's reset is low for the scheduler, link staging and
-writer. The port register feeds a pipeline of three registers to the
-partitions, the last of them one for each partition beside its pins.
+writer. A pipeline of three registers carries the partitions' reset, the
+last of them one for each partition beside its pins. It is fed from the port
+register while ``rst_n`` is low and from the stretch count on release, so the
+partition pins go low three cycles after ``rst_n`` and high only after edge 5
+of the table below.
 
 A stretch count holds the top in reset until the sixth edge after the edge
 that samples ``rst_n`` high, whatever the width of the reset. The count covers
@@ -330,11 +333,12 @@ Scan ports
 ----------
 
 The top's own eight chains are stitched by the flow, and the RTL ties
-``scan_out[7:0]`` to zero. Each partition's eight scan outputs pass through a
-port register at the west edge before ``scan_out``, so in mode ``func`` the
-scan outputs leave from registers beside their pins. A partition chain is
-therefore one register longer at the top's ports than inside the partition,
-and a shift through it takes one more cycle.
+``scan_out[7:0]`` to zero. Each partition's eight scan inputs and eight scan
+outputs pass through port registers at the west edge, so in mode ``func`` no
+port path runs to a partition. A partition chain is therefore two registers
+longer at the top's ports than inside the partition, and a shift through it
+takes two more cycles. The port registers are plain flops that hold the true
+value, so they do not change the chain's polarity.
 
 Sizes
 -----
