@@ -120,3 +120,25 @@ macros included.
      - 0
      - 10,082
      - 51.8%
+   * - cts-top-tree
+     - 2026-12-22
+     - feeder_top
+     - clock tree, placed wires
+     - -237.5 after repair
+     - -39,494
+     - +3.0 at FF
+     - n/a
+     - n/a
+     - not recorded
+     - 91.0% of the L
+   * - route-top-band
+     - 2026-12-22
+     - feeder_top
+     - detailed route, not closed
+     - -617.7 at global route
+     - -109,843
+     - -152.7
+     - 1,333 gcell edges
+     - 50,063 router markers
+     - not recorded
+     - 91.0% of the L

@@ -24,15 +24,15 @@ Result
 Before and after
 ----------------
 
-=========================  ====================  ==================
-Check                      signoff-part-routed   this run
-=========================  ====================  ==================
-gatesim                    0 of 24 (assertion    24 of 24
-                           from random starts)
-mutants, all / control     60% / 80%             90% / 85%
-coverage, lines / branches 100% / 99.5%          100% / 100%
-verdict                    FAIL (record row)     PASS
-=========================  ====================  ==================
+==========================  ====================  ==================
+Check                       signoff-part-routed   this run
+==========================  ====================  ==================
+gatesim                     0 of 24 (assertion    24 of 24
+                            from random starts)
+mutants, all / control      60% / 80%             90% / 85%
+coverage, lines / branches  100% / 99.5%          100% / 100%
+verdict                     FAIL (record row)     PASS
+==========================  ====================  ==================
 
 What went unchecked
 -------------------

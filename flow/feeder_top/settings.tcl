@@ -10,6 +10,11 @@ set sdc_file constraints/feeder_top.sdc
 set partition decode_part
 set partition_lef build/decode_part/decode_part.lef
 set partition_lib build/decode_part/decode_part_slow.lib
+set partition_views {
+    SS build/decode_part/decode_part_slow.lib
+    TT build/decode_part/decode_part_typical.lib
+    FF build/decode_part/decode_part_fast.lib
+}
 
 # Floorplan
 set edge_margin 4.32
@@ -35,3 +40,28 @@ set place_density 0.45
 
 # Scan
 set scan_chains 8
+
+# Clock tree
+# The top's registers sit behind 288 clock gates and are spread along the
+# channels, so the tree is deep. An LVT tree put them 740 ps after the clock
+# pin, over the 595 ps limit. SLVT buffers up to BUFx24, gate copies and up
+# to 100 um between buffers bring that to about 560 ps, and the tree builder
+# then sets the partition pins about 185 ps earlier through the insertion
+# delay in the partition's timing views.
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 60
+set clock_leaf_size 16
+set clock_leaf_diameter 40
+set clock_buffer_distance 100
+
+# Timing repair, in ps
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than against
+# its views, so the top keeps 10 ps before routing and 8 ps in the ECO.
+set setup_margin 10.0
+set hold_margin 10.0
+set eco_hold_margin 8.0
+
+# Fill
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,31 @@
+# Top global route
+
+source flow/feeder_top/settings.tcl
+source flow/common/stage.tcl
+source flow/feeder_top/stage.tcl
+
+# Time the slow and the fast corner together, with the tree built
+set ::clock_tree_built 1
+open_top_stage $build_dir/11_hold_shift.odb {SS FF}
+set_propagated_clock [all_clocks]
+
+# Bar the cells that no step may use
+set_dont_use $dont_use_cells
+
+# Route on the grid of gcells, and go on with the overflow that remains
+# The writer's gather buffers spread over the whole die, so their lines all
+# meet at the band under the notch, and 3,000 gcell edges there stayed short
+# of tracks after 50 rounds. The route goes on to the detailed router, whose
+# markers then show what is left.
+file mkdir $build_dir/reports
+global_route -verbose -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $build_dir/reports/congestion.rpt
+
+# Leave the repairs to the ECO on extracted wires
+# Repair on the global routes added buffers that the legalizer could not fit
+# beside the fences (DPL-0036, 23,372 sites short), so the routes stay as
+# the placement left them.
+estimate_parasitics -global_routing
+report_corners "global route" {SS FF}
+
+save_stage 12_route_global

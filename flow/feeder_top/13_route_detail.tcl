@@ -1,0 +1,28 @@
+# Top detailed route
+
+source flow/feeder_top/settings.tcl
+source flow/common/stage.tcl
+source flow/feeder_top/stage.tcl
+set ::clock_tree_built 1
+open_top_stage $build_dir/12_route_global.odb {SS}
+set_propagated_clock [all_clocks]
+
+# Route on the tracks and write what breaks the rules
+# The time limit ends a route that does not close on the crowded band, so the
+# markers it leaves can be read.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 900 -verbose 1
+
+# Fill the rows, so that every well and rail runs through
+filler_placement $filler_cells
+check_placement
+global_connect
+
+# Count what is left for the ECO
+detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
+set report [open $build_dir/reports/route_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+set antennas [check_antennas -report_file $build_dir/reports/antenna.rpt]
+puts "route: $markers router violations, $antennas antenna violations"
+
+save_stage 13_route_detail

@@ -1,0 +1,94 @@
+# Top ECO on the routed database
+
+source flow/feeder_top/settings.tcl
+source flow/common/stage.tcl
+source flow/feeder_top/stage.tcl
+
+# Time the slow and the fast corner together
+set ::clock_tree_built 1
+open_top_stage $build_dir/13_route_detail.odb {SS FF}
+set_propagated_clock [all_clocks]
+
+# Bar the cells that no step may use
+set_dont_use $dont_use_cells
+
+# Note every cell's place and master, so that the nets of changed cells can be found
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Extract the wires, and read them back for both corners, since repairs time by what they read
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/13_route_detail.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/13_route_detail.spef
+}
+report_corners extracted {SS FF}
+
+# Find the nets that the router left with a violation
+set report [open $build_dir/reports/route_drc.rpt]
+set faulty {}
+foreach {match name} [regexp -all -inline {net:([^\s,]+)} [read $report]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set faulty [$net getName] $net
+    }
+}
+close $report
+puts "route: [dict size $faulty] nets with a router violation"
+
+# Open the routes for edits
+remove_fillers
+global_route -start_incremental
+
+# Repair hold, and setup only where it fails, changing as few cells as it can
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -few_cells
+}
+detailed_placement
+
+# Take the wires off every net of a new, moved or resized cell, and off every net with a violation
+set changed $faulty
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+set rewired 0
+foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+puts "route: [dict size $changed] nets changed or faulty, $rewired of them unrouted again"
+
+# Route the changes
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Fill the rows again
+filler_placement $filler_cells
+check_placement
+global_connect
+
+# Count what is left
+detailed_route -check_only -output_drc $build_dir/reports/eco_drc.rpt
+set report [open $build_dir/reports/eco_drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+puts "route: $markers router violations, $antennas antenna violations after the ECO"
+
+save_stage 14_eco

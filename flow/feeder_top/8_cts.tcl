@@ -1,0 +1,54 @@
+# Top clock tree
+
+source flow/feeder_top/settings.tcl
+source flow/common/stage.tcl
+source flow/feeder_top/stage.tcl
+source flow/decode_part/clock.tcl
+source flow/feeder_top/clock.tcl
+open_top_stage $build_dir/6_stitch.odb {SS FF}
+
+# Bar the cells that no step may use
+set_dont_use $dont_use_cells
+
+# Price clock wires as M5, not by the platform's far higher figure
+set_wire_rc -clock -layer M5
+
+# Build the tree from the clock pin, balancing the top's registers against the partitions' through their views
+# A root buffer placed by hand in the middle channel was taken as a sink of
+# its own, and the tree builder then padded the port's wire to it by 480 ps,
+# so the builder places the trunk itself. Copies of the clock gates keep
+# the gated branches local.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
+    -distance_between_buffers $clock_buffer_distance -clone_clock_gates
+detailed_placement
+check_placement
+global_connect
+
+# Print the trunk from the clock pin to the middle channel
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set net [[$block findBTerm clk] getNet]
+for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        puts [format "clock: level %d %s (%s) at %.1f, %.1f um" $level [$inst getName] \
+            [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        if {$next eq "NULL" && [$inst findITerm Y] ne "NULL"} {
+            set next [[$inst findITerm Y] getNet]
+        }
+    }
+    set net $next
+}
+
+# Report the tree, with the port budgets still on the ideal clock until the next stage
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_balance tree {SS FF}
+report_corners tree {SS FF}
+
+save_stage 8_cts
