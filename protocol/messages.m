@@ -151,7 +151,7 @@ begin
 end;
 
 
--- Upstream helpers
+-- Upstream procedures
 
 function IdFree(id: Id): boolean;
 begin
@@ -247,7 +247,7 @@ begin
 end;
 
 
--- Scheduler helpers
+-- Scheduler procedures
 
 function BestDecoder(length: Length): Decoder;
 var best: Decoder;
