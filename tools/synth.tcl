@@ -23,6 +23,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n
 
+# Keep the modules whose borders the floorplan relies on
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
+}
+
 # Read the sources, with the hardened partitions as black boxes at the top
 if {[info exists ::env(SYNTH_BLACKBOX)]} {
     foreach module $::env(SYNTH_BLACKBOX) {

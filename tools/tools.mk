@@ -8,14 +8,15 @@ COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl
 FOUR_STATE_SIM := $(PIN) poppy sim -f {files} --top {top} {plusargs}
 export FOUR_STATE_SIM
 
-# Synthesis of a level: $(1) top, $(2) build folder, $(3) sources, $(4) constraints, $(5) black boxes
+# Synthesis of a level: $(1) top, $(2) build folder, $(3) sources, $(4) constraints, $(5) black boxes,
+# $(6) modules kept whole
 define synthesize
 	@mkdir -p $(2)/synth
 	@printf '%s\n' $(3) >$(2)/synth/files.txt
 	@rm -rf $(2)/synth/stages
 	@echo "synthesis: $(1)"
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_FILES=$(2)/synth/files.txt SYNTH_SDC=$(4) \
-		SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX='$(5)' \
+		SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOX='$(5)' SYNTH_KEEP='$(6)' \
 		$(PIN) gatesyn tools/synth.tcl >$(2)/synth/synth.log 2>&1 \
 		|| { tail -30 $(2)/synth/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|OUT-0|Error" $(2)/synth/synth.log || true
@@ -29,11 +30,13 @@ $(PART_BUILD)/synth/$(PART).v: $(PART_BUILD)/synth/inputs.sha
 	$(call synthesize,$(PART),$(PART_BUILD),$(PART_FILES),constraints/$(PART).sdc,)
 
 # Top synthesis, with the partitions as black boxes
+# The writer's link gathers stay whole, so that each keeps its stage of the
+# line chain and is placed beside its partition.
 $(TOP_BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(TOP_FILES) constraints/$(TOP).sdc tools/synth.tcl flow/common/kit.tcl,$(TOP_FILES))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha
-	$(call synthesize,$(TOP),$(TOP_BUILD),$(TOP_FILES),constraints/$(TOP).sdc,$(PART))
+	$(call synthesize,$(TOP),$(TOP_BUILD),$(TOP_FILES),constraints/$(TOP).sdc,$(PART),tensor_writer_link)
 
 # Partition layout stages, each from the database of the one before
 part_input_1_floorplan := $(PART_BUILD)/synth/$(PART).v
