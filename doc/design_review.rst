@@ -289,3 +289,44 @@ port registers, the stretched reset and the two new statuses.
      - minor
      - Open for measurement with all links sending blocks of eight symbols.
      - run ``workload`` (479.1 with every decoder busy)
+
+Changes after the first top route
+---------------------------------
+
+The first route of the top failed in the band under the notch, and the box and
+the tensor writer were changed. Each change was worked through against the
+plan as the reviews above were, and the cases below are those that it had to
+settle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - The eight gather units' registers spread over the whole die, and
+       every unit's 512-bit line ran to the ``tbuf_*`` register under the
+       notch. About 1,589 nets had to cross the 5.9 um band's west mouth,
+       global routing left 1,333 gcell edges short and the detailed route
+       stopped at 50,063 markers.
+     - serious
+     - The gather units form a chain along the middle line, each ORing its
+       selected line into one 512-bit bus, and synthesis keeps each unit
+       whole so that its stage stands beside its partition. A north margin
+       of 24.3 um lifts the notch's lower edge to a 15.9 um band, with the
+       box at 1.711 to 1.
+     - runs route-top-chain (global route) and the top's detailed route
+   * - DR-32
+     - With the gather units kept whole, the top synthesizes to 48,562
+       cells, over 1.5 times its 32,000-cell setting.
+     - moderate
+     - The completion queue of each unit holds four entries, not eight,
+       because a partition holds at most four unreleased segments and a
+       segment is released only after its completion has left the queue.
+       The top now synthesizes to 46,168 cells.
+     - RTL assertion ``completion_fits`` in every bench run; synthesis cell
+       count

@@ -370,7 +370,7 @@ The tensor writer (``tensor_writer``) takes the beats of the ``NUM_DECODERS``
 beat links, gathers the coefficient beats of each link into 512-bit tensor
 lines and writes one line a cycle to the tensor buffer. Each link has its own
 gather unit (``tensor_writer_link``) with an input register, two line slots of
-four beats and a queue of eight completions. Beat *b* of a line (0 to 3, in
+four beats and a queue of four completions. Beat *b* of a line (0 to 3, in
 arrival order) fills bits 128b+127 to 128b of its slot, and the line takes the
 ``beat_addr`` of its first beat.
 
@@ -383,6 +383,16 @@ therefore holds the line until the ``tbuf_*`` register has taken it, and
 ``tbuf_ready`` only enables the output register, the selection register and
 the arbiter's priority register, all of which sit under the tensor pins.
 
+The selected line reaches the ``tbuf_*`` register through a chain of the
+gather units. Each unit ORs its selected slot into the 512-bit chain as it
+passes, and only the chosen unit drives a slot, so the chain carries one line.
+With eight partitions the chain runs from west to east along the middle line,
+through the bottom and the top partition of each column in turn (links 0, 5,
+1, 6, 2, 7, 3 and 4), and ends under the tensor pins. Synthesis keeps each
+gather unit whole, so that its stage of the chain is placed beside its
+partition's pins, and one bus of 512 wires, not one line from each unit,
+reaches the band.
+
 A partition must send whole lines. The four beats of a line carry one
 ``beat_addr``, and a completion beat comes only between lines. The RTL asserts
 both.
@@ -391,9 +401,11 @@ Storage
 ~~~~~~~
 
 Each link has 8 beat credits, so up to 8 beats of any kind can be in flight or
-held in its gather unit. Eight coefficient beats fill both line slots, and
-eight completion beats fill the completion queue, so no mix of beats can
-overflow either store.
+held in its gather unit, and eight coefficient beats fill both line slots. A
+partition holds at most four segments that have not been released, and a
+segment is released only after its completion has left the queue, so four
+entries hold every completion that can wait. The RTL asserts that a
+completion never finds the queue full.
 
 ====================  ===========================================  ==============
 Store                 Contents                                     Bits (N = 8)
@@ -401,7 +413,7 @@ Store                 Contents                                     Bits (N = 8)
 input registers       one beat of each link                        1,200
 line slots            two lines of four beats and their address    8,512
                       for each link
-completion queues     eight records of 37 bits and a 2-bit count   2,496
+completion queues     four records of 37 bits and a 2-bit count    1,248
                       of lines ahead for each link
 ``tbuf_*`` register   one line and its address                     532
 ``cpl_*`` register    one completion                               25

@@ -47,6 +47,12 @@ module tensor_writer
 
     localparam int N = NUM_DECODERS;
 
+    // Place of each link in the line chain
+    // With eight partitions the chain runs west to east along the middle line,
+    // taking the bottom and the top partition of each column in turn, and ends
+    // at the tensor port under the notch. Other counts chain in index order.
+    localparam int CHAIN_ORDER [8] = '{0, 2, 4, 6, 7, 1, 3, 5};
+
     logic [N-1:0]   line_request;
     logic [N-1:0]   line_slot;
     logic [N-1:0]   line_grant;
@@ -58,8 +64,8 @@ module tensor_writer
     logic           select_load;
     logic [N-1:0]   line_pop;
     logic [N-1:0]   line_accepted;
-    logic [511:0]   link_line_data [N];
-    logic [19:0]    link_line_addr [N];
+    logic [511:0]   chain_data [N+1];
+    logic [19:0]    chain_addr [N+1];
     logic [511:0]   merged_data;
     logic [19:0]    merged_addr;
 
@@ -92,8 +98,13 @@ module tensor_writer
     logic [11:0]    merged_finish;
     logic [2:0]     merged_decoder;
 
-    // Link gather units
+    // Link gather units, chained in the order of the partitions along the middle line
+    assign chain_data[0] = '0;
+    assign chain_addr[0] = '0;
+
     for (genvar link = 0; link < N; link++) begin : g_link
+        localparam int POSITION = (N == 8) ? CHAIN_ORDER[link] : link;
+
         tensor_writer_link u_link (
             .clk                (clk),
             .rst_n              (rst_n),
@@ -109,8 +120,10 @@ module tensor_writer
             .line_select        (line_select[2*link +: 2]),
             .line_pop           (line_pop[link]),
             .line_accepted      (line_accepted[link]),
-            .line_data          (link_line_data[link]),
-            .line_addr          (link_line_addr[link]),
+            .chain_data_in      (chain_data[POSITION]),
+            .chain_addr_in      (chain_addr[POSITION]),
+            .chain_data_out     (chain_data[POSITION + 1]),
+            .chain_addr_out     (chain_addr[POSITION + 1]),
             .completion_request (completion_request[link]),
             .completion_record  (completion_record[link]),
             .completion_pop     (completion_pop[link])
@@ -153,15 +166,9 @@ module tensor_writer
         end
     end
 
-    // Merge the selected line
-    always_comb begin
-        merged_data = '0;
-        merged_addr = '0;
-        for (int link = 0; link < N; link++) begin
-            merged_data = merged_data | link_line_data[link];
-            merged_addr = merged_addr | link_line_addr[link];
-        end
-    end
+    // Take the selected line from the end of the chain
+    assign merged_data = chain_data[N];
+    assign merged_addr = chain_addr[N];
 
     // Tensor output register
     clock_gate u_tbuf_gate (

@@ -21,8 +21,10 @@ module tensor_writer_link
     input  logic [1:0]   line_select,
     input  logic         line_pop,
     input  logic         line_accepted,
-    output logic [511:0] line_data,
-    output logic [19:0]  line_addr,
+    input  logic [511:0] chain_data_in,
+    input  logic [19:0]  chain_addr_in,
+    output logic [511:0] chain_data_out,
+    output logic [19:0]  chain_addr_out,
 
     // Completions toward the completion port
     output logic         completion_request,
@@ -32,7 +34,9 @@ module tensor_writer_link
 
     localparam int SLOTS = 2;
     localparam int LINE_BEATS = 4;
-    localparam int COMPLETION_DEPTH = BEAT_CREDITS;
+    // A partition holds at most four segments that have not been released, and
+    // each is released only after its completion has left this queue.
+    localparam int COMPLETION_DEPTH = 4;
 
     logic         in_valid;
     logic         in_line_end;
@@ -57,8 +61,8 @@ module tensor_writer_link
     logic [3:0] credit_count;
     logic [3:0] credit_total;
 
-    logic [2:0]  completion_write_ptr;
-    logic [2:0]  completion_read_ptr;
+    logic [1:0]  completion_write_ptr;
+    logic [1:0]  completion_read_ptr;
     logic [3:0]  completion_count;
     logic [36:0] completion_store [COMPLETION_DEPTH];
     logic [1:0]  lines_ahead [COMPLETION_DEPTH];
@@ -167,9 +171,14 @@ module tensor_writer_link
         end
     end
 
-    assign line_data = ({512{line_select[0]}} & slot_data[0])
+    // Add the selected line to the chain toward the tensor port
+    // Each link ORs its line into the chain as it passes, so that one 512-bit
+    // bus runs along the middle line instead of one line from every link.
+    assign chain_data_out = chain_data_in
+        | ({512{line_select[0]}} & slot_data[0])
         | ({512{line_select[1]}} & slot_data[1]);
-    assign line_addr = ({20{line_select[0]}} & slot_addr[0])
+    assign chain_addr_out = chain_addr_in
+        | ({20{line_select[0]}} & slot_addr[0])
         | ({20{line_select[1]}} & slot_addr[1]);
 
     // Completion queue
@@ -179,7 +188,7 @@ module tensor_writer_link
         logic [36:0] record;
         logic [1:0]  ahead;
 
-        assign entry_write = completion_write && (completion_write_ptr == 3'(entry));
+        assign entry_write = completion_write && (completion_write_ptr == 2'(entry));
 
         clock_gate u_gate (
             .clk         (clk),
@@ -209,15 +218,15 @@ module tensor_writer_link
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            completion_write_ptr <= 3'd0;
-            completion_read_ptr <= 3'd0;
+            completion_write_ptr <= 2'd0;
+            completion_read_ptr <= 2'd0;
             completion_count <= 4'd0;
         end else begin
             if (completion_write) begin
-                completion_write_ptr <= completion_write_ptr + 3'd1;
+                completion_write_ptr <= completion_write_ptr + 2'd1;
             end
             if (completion_pop) begin
-                completion_read_ptr <= completion_read_ptr + 3'd1;
+                completion_read_ptr <= completion_read_ptr + 2'd1;
             end
             completion_count <= completion_count + 4'(completion_write) - 4'(completion_pop);
         end
