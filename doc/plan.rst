@@ -86,7 +86,7 @@ facing pairs would allow 54%, at the cost of the pin channels that DR-10
 protects, and is not built. Partitions route on M1 to M5 and bring their supply straps out on
 M5.
 
-Top. The top is an L inside a box of 651.0 by 361.8 um (1.799 to 1). Its
+Top. The top is an L inside a box of 653.2 by 381.8 um (1.711 to 1). Its
 northeast corner, 40% of the width and half the height, belongs to the NPU
 tensor buffer, and nothing of the feeder is placed or routed there. The
 partitions stand in a grid of five columns and two rows, without the two
@@ -94,24 +94,26 @@ northeast cells. The bottom row holds five partitions in orientation R0 with
 their ports facing north, and the top row three in orientation MX with their
 ports facing south, so that every port edge faces one horizontal middle line.
 Every channel between partitions, the middle one included, is at most 12 um
-wide. The band between the two eastern bottom partitions and the notch is
-about 6 um tall. Its north edge is the notch's inner edge, where the tensor
-and completion ports sit. Ingress, reset and scan pins sit on the west edge
-near the middle line, and the clock port at the middle of the south edge. The
-top logic lives in the channels and the band: the ingress and scheduler in
-the west half of the middle channel, link staging beside each partition's
-pins, and the tensor writer between bottom-row columns 3, 4 and 5 and in the
-band. Strips of up to 14 um along the west edge and the east edge under the
-notch can be added if the top logic's density there is too high. The top
-routes signals up to M7 and crosses the partitions on M6 and M7. M8 and M9
-carry the top's power mesh.
+wide. A margin of 24.3 um above the top row lifts the notch's lower edge,
+which lies at half the height, 15.9 um above the two eastern bottom
+partitions. This band holds the tensor writer's output registers under the
+notch's inner edge, where the tensor and completion ports sit. Ingress, reset
+and scan pins sit on the west edge near the middle line, and the clock port at
+the middle of the south edge. The top logic lives in the channels, the band
+and strips of 13.8 um along the west edge and the east edge under the notch:
+the ingress and scheduler in the west, link staging and the writer's gather
+unit beside each partition's pins, and the tensor port registers in the band.
+The top routes signals up to M7 and crosses the partitions on M6 and M7. M8
+and M9 carry the top's power mesh.
 
 The box follows from the partition: five columns of 114.0 um, four channels
-of 11.7 um, a west strip of 13.8 um, an east strip of 11.7 um and edge margins
-come to 651.0 um, and two rows of 170.6 um with the middle channel of 11.9 um
-and the margins come to 361.8 um. The top's logic came to almost three times
-its planned size, so both strips are used and the edge margins hold rows too,
-which leaves the box at the top of its 1.7 to 1.8 range.
+of 11.7 um, two strips of 13.8 um and edge margins of 4.3 um come to
+653.2 um, and two rows of 170.6 um with the middle channel of 11.9 um, the
+south margin of 4.3 um and the north margin of 24.3 um come to 381.8 um. With
+equal margins the band was 5.9 um tall, and the lines of the eight gather
+units all met in it (run route-top-band), so the north margin was raised
+until the band holds the port registers with room for their wires, which
+leaves the box near the bottom of its 1.7 to 1.8 range.
 
 Clock distribution
 ------------------

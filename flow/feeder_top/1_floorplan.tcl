@@ -45,7 +45,7 @@ set column_gap [expr {$column_step - $part_width}]
 set part_sites [expr {ceil($part_width / 0.054 - 1e-6) * 0.054}]
 set array_height [snap [expr {2 * $part_height + $row_channel}] 0.54]
 set row_gap [expr {$array_height - 2 * $part_height}]
-set die_height [expr {$array_height + 2 * $edge_margin}]
+set die_height [expr {$array_height + $edge_margin + $north_margin}]
 
 # Fit the strips
 # The top logic needs both strips, and they may not take the box past 1.8:1,
@@ -90,7 +90,7 @@ if {$notch_x < $third_east || $notch_x > [lindex $column_x 3]} {
     error "floorplan: the notch edge at $notch_x um is not in the channel beside it"
 }
 puts [format "floorplan: middle line at y %.3f um, notch from x %.3f um, band %.3f um" \
-    $middle_y $notch_x [expr {$row_gap / 2}]]
+    $middle_y $notch_x [expr {$middle_y - $edge_margin - $part_height}]]
 
 # Place the partitions
 # The bottom row is R0, with its pins facing north. The top row is MX, so its

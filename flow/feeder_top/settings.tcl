@@ -18,6 +18,7 @@ set partition_views {
 
 # Floorplan
 set edge_margin 4.32
+set north_margin 24.3
 set column_channel 12
 set row_channel 12
 set strip_west 14
@@ -36,7 +37,7 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # Placement
-set place_density 0.45
+set place_density 0.65
 
 # Scan
 set scan_chains 8
