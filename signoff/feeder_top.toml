@@ -59,10 +59,11 @@ sources.VDD = [
     ["M9", 326.000, 129.840], ["M9", 326.000, 180.900], ["M9", 326.000, 231.960], ["M9", 326.000, 283.020],
     ["M9", 326.000, 334.080], ["M9", 380.000, 27.720], ["M9", 380.000, 78.780], ["M9", 380.000, 129.840],
     ["M9", 380.000, 180.900], ["M9", 380.000, 231.960], ["M9", 380.000, 283.020], ["M9", 380.000, 334.080],
-    ["M9", 434.000, 27.720], ["M9", 434.000, 78.780], ["M9", 434.000, 129.840], ["M9", 488.000, 27.720],
-    ["M9", 488.000, 78.780], ["M9", 488.000, 129.840], ["M9", 542.000, 27.720], ["M9", 542.000, 78.780],
-    ["M9", 542.000, 129.840], ["M9", 596.000, 27.720], ["M9", 596.000, 78.780], ["M9", 596.000, 129.840],
-    ["M9", 650.000, 27.720], ["M9", 650.000, 78.780], ["M9", 650.000, 129.840],
+    ["M9", 434.000, 27.720], ["M9", 434.000, 78.780], ["M9", 434.000, 129.840], ["M9", 434.000, 180.900],
+    ["M9", 488.000, 27.720], ["M9", 488.000, 78.780], ["M9", 488.000, 129.840], ["M9", 488.000, 180.900],
+    ["M9", 542.000, 27.720], ["M9", 542.000, 78.780], ["M9", 542.000, 129.840], ["M9", 542.000, 180.900],
+    ["M9", 596.000, 27.720], ["M9", 596.000, 78.780], ["M9", 596.000, 129.840], ["M9", 596.000, 180.900],
+    ["M9", 650.000, 27.720], ["M9", 650.000, 78.780], ["M9", 650.000, 129.840], ["M9", 650.000, 180.900],
 ]
 sources.VSS = [
     ["M9", 29.000, 27.720], ["M9", 29.000, 78.780], ["M9", 29.000, 129.840], ["M9", 29.000, 180.900],
@@ -78,7 +79,9 @@ sources.VSS = [
     ["M9", 299.000, 283.020], ["M9", 299.000, 334.080], ["M9", 353.000, 27.720], ["M9", 353.000, 78.780],
     ["M9", 353.000, 129.840], ["M9", 353.000, 180.900], ["M9", 353.000, 231.960], ["M9", 353.000, 283.020],
     ["M9", 353.000, 334.080], ["M9", 407.000, 27.720], ["M9", 407.000, 78.780], ["M9", 407.000, 129.840],
-    ["M9", 461.000, 27.720], ["M9", 461.000, 78.780], ["M9", 461.000, 129.840], ["M9", 515.000, 27.720],
-    ["M9", 515.000, 78.780], ["M9", 515.000, 129.840], ["M9", 569.000, 27.720], ["M9", 569.000, 78.780],
-    ["M9", 569.000, 129.840], ["M9", 623.000, 27.720], ["M9", 623.000, 78.780], ["M9", 623.000, 129.840],
+    ["M9", 407.000, 180.900], ["M9", 461.000, 27.720], ["M9", 461.000, 78.780], ["M9", 461.000, 129.840],
+    ["M9", 461.000, 180.900], ["M9", 515.000, 27.720], ["M9", 515.000, 78.780], ["M9", 515.000, 129.840],
+    ["M9", 515.000, 180.900], ["M9", 569.000, 27.720], ["M9", 569.000, 78.780], ["M9", 569.000, 129.840],
+    ["M9", 569.000, 180.900], ["M9", 623.000, 27.720], ["M9", 623.000, 78.780], ["M9", 623.000, 129.840],
+    ["M9", 623.000, 180.900],
 ]

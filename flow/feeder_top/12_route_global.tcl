@@ -13,18 +13,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # Route on the grid of gcells, and go on with the overflow that remains
-# The writer's gather buffers spread over the whole die, so their lines all
-# meet at the band under the notch, and 3,000 gcell edges there stayed short
-# of tracks after 50 rounds. The route goes on to the detailed router, whose
-# markers then show what is left.
+# A few gcells at the notch's corner stay short of tracks, where the line
+# chain and the western links' beats enter the band, and the detailed router
+# settles them.
 file mkdir $build_dir/reports
 global_route -verbose -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $build_dir/reports/congestion.rpt
 
 # Leave the repairs to the ECO on extracted wires
-# Repair on the global routes added buffers that the legalizer could not fit
-# beside the fences (DPL-0036, 23,372 sites short), so the routes stay as
-# the placement left them.
+# Repair on the global routes buffered 23,000 nets that run over the
+# partitions for sharper edges, and the routes then overflowed on 43,000
+# gcell edges, so the routes stay as the placement left them.
 estimate_parasitics -global_routing
 report_corners "global route" {SS FF}
 

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # Route on the tracks and write what breaks the rules
 # The time limit ends a route that does not close on the crowded band, so the
 # markers it leaves can be read.
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 900 -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
 
 # Fill the rows, so that every well and rail runs through
 filler_placement $filler_cells

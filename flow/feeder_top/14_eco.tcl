@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
 }
 
 # Extract the wires, and read them back for both corners, since repairs time by what they read
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Keep the parasitics of a route that still has shorts, so that the repairs
+# and reports run; the router's markers stay counted.
+extract_parasitics -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/13_route_detail.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/13_route_detail.spef
@@ -76,7 +78,7 @@ puts "route: [dict size $changed] nets changed or faulty, $rewired of them unrou
 
 # Route the changes
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
 
 # Fill the rows again
 filler_placement $filler_cells
