@@ -241,9 +241,13 @@ port registers, the stretched reset and the two new statuses.
        queued segment waits at the full queue before it is rejected, so the
        ingress stops ahead of the open segments' data and nothing can finish.
      - serious
-     - Open. Every rejection, the abort of a live tag included, must be
-       decided without a queue entry, and an aborted entry freed at once.
-     - not yet covered; listed in the pending list
+     - Only a descriptor that is to be queued waits at a full queue. Every
+       rejection, the abort of a live tag included, is decided without a
+       queue entry. An entry aborted in the queue stays until it reaches the
+       head, so rule 3 counts a segment aborted before it opens until its
+       ``ABORTED`` completion.
+     - message model (runs with a queue of two and aborts); run
+       ``queue_abort``
    * - DR-25
      - A switch to a segment that has never run starts from an empty bit
        window. The ring read, the line load and four bytes of unstuffing put

@@ -235,6 +235,14 @@ keep four rules, which together keep the feeder free of deadlock:
 4. A table packet follows only when every segment described before it is
    closed.
 
+A segment that you abort before its first data packet, by a descriptor that
+names its tag, still counts against rule 3 until its ``ABORTED`` completion
+has been given. The reason is that a segment aborted in the queue keeps its
+entry until the entry reaches the head, so a descriptor sent in its place
+sooner could meet a full queue ahead of the open segments' data and stop the
+ingress for good. The data packets of such a segment are dropped and open
+nothing, so rules 1 and 2 do not count them and you can send them at any time.
+
 Every data packet but a segment's last must carry a multiple of 16 bytes,
 and only a segment's last data packet may be empty. The
 feeder cannot hold a segment of more than 8,192 bytes, so choose restart
@@ -303,9 +311,11 @@ wrong length. A table packet that is too short is completed with zero words
 before its ``NO_SEGMENT`` completion, and the extra beats of one that is too
 long are dropped. Extra beats after a descriptor are dropped without a
 completion, and an empty data packet that is not a segment's last does
-nothing. A descriptor that meets a full queue waits, which happens only when
-rule 3 is broken. A segment whose luma and chroma slots are equal counts twice
-against that slot.
+nothing. Only a descriptor that will be queued (its tag is free and it has no
+fault) waits at a full queue, which happens only when rule 3 is broken. Every
+refused descriptor, the one that aborts a live segment included, is decided
+without a queue entry and never waits for one. A segment whose luma and
+chroma slots are equal counts twice against that slot.
 
 When a descriptor names a live tag, the live segment is ended where it
 stands. If it is still in the queue it is never dispatched, and its

@@ -117,8 +117,11 @@ data         Looks up the tag. For a dispatched segment it sends a select word w
              until the segment is dispatched.
 descriptor   Checks the length (1 to 8,192), the MCU count and the valid flags of the
              Huffman image and both quantization slots, then queues the descriptor or
-             rejects it. A descriptor waits while the queue is full, which only happens if
-             the upstream breaks its third rule.
+             rejects it. Only a descriptor that is to be queued (free tag, no fault) waits
+             while the queue is full, which only happens if the upstream breaks its third
+             rule. A rejection, the abort of a queued or dispatched tag included, takes no
+             queue entry, so a full queue never holds the ingress ahead of the data of open
+             segments.
 table        Clears the target's valid flag. If no tag is live and the packet has a
              payload, it waits until the target is free, sends the load operation to every
              link, then four table words a beat to every link. The last beat sets the flag

@@ -15,7 +15,11 @@ const
   KEEP_RULE_3: true;
   KEEP_RULE_4: true;
   SEND_DESCRIPTOR_ERRORS: true;
+  SEND_ABORTS: true;
   SEND_PACKET_ERRORS: true;
+
+  -- Whether rule 3 counts a segment aborted before it opens until its completion
+  COUNT_ABORTED: true;
 
   -- Whether a segment may also end with an empty last data packet
   SEND_EMPTY_LAST: false;
@@ -41,7 +45,7 @@ type
     carries_line: boolean;
   end;
 
-  UpState: enum {UP_FREE, UP_DESCRIBED, UP_OPEN};
+  UpState: enum {UP_FREE, UP_DESCRIBED, UP_OPEN, UP_ABORTED};
   UpTag: record
     state: UpState;
     id: Id;
@@ -52,6 +56,13 @@ type
   Status: enum {EXPECT_NONE, STATUS_OK, STATUS_REJECTED, STATUS_ABORTED};
 
   TagState: enum {TAG_FREE, TAG_QUEUED, TAG_DISPATCHED, TAG_REJECTED};
+
+  -- The segment number is kept only once the entry is aborted
+  QueueEntry: record
+    tag: Tag;
+    aborted: boolean;
+    id: Id;
+  end;
   TagEntry: record
     state: TagState;
     id: Id;
@@ -103,6 +114,7 @@ var
   up_table_valid: boolean;
   draining: boolean;
   expected: array [Id] of Status;
+  aborted_unopened: array [Id] of boolean;
   expected_no_segment: boolean;
 
   -- Ingress, one packet held at a time
@@ -111,7 +123,7 @@ var
 
   -- Scheduler
   tag_map: array [Tag] of TagEntry;
-  queue: array [0..QUEUE_DEPTH-1] of Tag;
+  queue: array [0..QUEUE_DEPTH-1] of QueueEntry;
   queue_count: 0..QUEUE_DEPTH;
   table_valid: boolean;
   slot_taken: array [Decoder] of array [Slot] of boolean;
@@ -140,6 +152,7 @@ begin
     error "completion that the upstream does not expect";
   end;
   expected[id] := EXPECT_NONE;
+  aborted_unopened[id] := false;
 end;
 
 procedure CompleteNoSegment();
@@ -171,6 +184,21 @@ begin
   return count;
 end;
 
+-- Described segments that rule 3 counts
+function UnopenedCount(): 0..TAGS+IDS;
+var count: 0..TAGS+IDS;
+begin
+  count := up_waiting_count;
+  if COUNT_ABORTED then
+    for id: Id do
+      if aborted_unopened[id] then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function AnyLiveTag(): boolean;
 begin
   return exists t: Tag do up_tag[t].state != UP_FREE end;
@@ -181,7 +209,7 @@ begin
   return !ingress_full
     & !draining
     & up_waiting_count < TAGS
-    & (!KEEP_RULE_3 | up_waiting_count < QUEUE_DEPTH);
+    & (!KEEP_RULE_3 | UnopenedCount() < QUEUE_DEPTH);
 end;
 
 procedure SendDescriptor(t: Tag; id: Id; length: StatedLength);
@@ -311,20 +339,28 @@ begin
   undefine ingress;
 end;
 
-procedure RemoveQueued(t: Tag);
-var found: boolean;
+procedure PopQueue();
 begin
-  found := false;
-  for p: 0..QUEUE_DEPTH-1 do
-    if p < queue_count & queue[p] = t then
-      found := true;
-    end;
-    if found & p + 1 < queue_count then
+  for p: 0..QUEUE_DEPTH-2 do
+    if p + 1 < queue_count then
       queue[p] := queue[p + 1];
     end;
   end;
   queue_count := queue_count - 1;
   undefine queue[queue_count];
+end;
+
+-- Mark the tag's entry, which stays until it reaches the head
+procedure AbortQueued(t: Tag);
+begin
+  for p: 0..QUEUE_DEPTH-1 do
+    if p < queue_count then
+      if queue[p].tag = t & !queue[p].aborted then
+        queue[p].aborted := true;
+        queue[p].id := tag_map[t].id;
+      end;
+    end;
+  end;
 end;
 
 procedure FreeTag(t: Tag);
@@ -408,13 +444,21 @@ ruleset t: Tag; id: Id do
   end;
 
   rule "upstream describes a segment on a live tag"
-    SEND_DESCRIPTOR_ERRORS & !ingress_full & !draining & up_tag[t].state != UP_FREE & IdFree(id)
+    SEND_ABORTS & !ingress_full & !draining & up_tag[t].state != UP_FREE & IdFree(id)
   ==>
   begin
     SendDescriptor(t, id, 1);
     expected[id] := STATUS_REJECTED;
     if expected[up_tag[t].id] = STATUS_OK then
       expected[up_tag[t].id] := STATUS_ABORTED;
+
+      -- A segment aborted before it opens leaves the opening order, and rule 3
+      -- counts it until its completion
+      if up_tag[t].state = UP_DESCRIBED then
+        RemoveWaiting(t);
+        up_tag[t].state := UP_ABORTED;
+        aborted_unopened[up_tag[t].id] := true;
+      end;
     end;
   end;
 end;
@@ -427,6 +471,7 @@ ruleset t: Tag; last: boolean do
     & (!last | up_tag[t].remaining = 1)
     & (SEND_EMPTY_LAST | last = (up_tag[t].remaining = 1))
     & (up_tag[t].state = UP_OPEN
+       | up_tag[t].state = UP_ABORTED
        | ((!KEEP_RULE_2 | up_waiting[0] = t)
           & (!KEEP_RULE_1 | OpenCount() < DECODERS)))
   ==>
@@ -446,7 +491,9 @@ end;
 
 ruleset t: Tag do
   rule "upstream sends an empty last data packet"
-    !ingress_full & up_tag[t].state = UP_OPEN & up_tag[t].remaining = 0
+    !ingress_full
+    & (up_tag[t].state = UP_OPEN | up_tag[t].state = UP_ABORTED)
+    & up_tag[t].remaining = 0
   ==>
   begin
     SendData(t, true, false);
@@ -513,9 +560,7 @@ begin
   t := ingress.tag;
   switch tag_map[t].state
   case TAG_QUEUED:
-    -- A queued segment on this tag ends at once
-    RemoveQueued(t);
-    Complete(tag_map[t].id, STATUS_ABORTED);
+    AbortQueued(t);
     RejectTag(t);
     Complete(ingress.id, STATUS_REJECTED);
   case TAG_DISPATCHED:
@@ -529,7 +574,9 @@ begin
       RejectTag(t);
       Complete(ingress.id, STATUS_REJECTED);
     else
-      queue[queue_count] := t;
+      undefine queue[queue_count];
+      queue[queue_count].tag := t;
+      queue[queue_count].aborted := false;
       queue_count := queue_count + 1;
       tag_map[t].state := TAG_QUEUED;
       tag_map[t].id := ingress.id;
@@ -539,10 +586,19 @@ begin
   Consume();
 end;
 
+rule "scheduler drops an aborted queue head"
+  queue_count > 0 & queue[0].aborted
+==>
+begin
+  Complete(queue[0].id, STATUS_ABORTED);
+  PopQueue();
+end;
+
 rule "scheduler dispatches the queue head"
   queue_count > 0
-  & MayDispatch(tag_map[queue[0]].length)
-  & credits[BestDecoder(tag_map[queue[0]].length)] > 0
+  & !queue[0].aborted
+  & MayDispatch(tag_map[queue[0].tag].length)
+  & credits[BestDecoder(tag_map[queue[0].tag].length)] > 0
 ==>
 var t: Tag;
 var d: Decoder;
@@ -550,7 +606,7 @@ var s: Slot;
 var line: Line;
 var word: Word;
 begin
-  t := queue[0];
+  t := queue[0].tag;
   d := BestDecoder(tag_map[t].length);
   s := FreeSlot(d);
 
@@ -586,7 +642,7 @@ begin
   tag_map[t].next_line := ring_head[d];
   tag_map[t].received := 0;
   ring_head[d] := (ring_head[d] + tag_map[t].length) % RING;
-  RemoveQueued(t);
+  PopQueue();
 end;
 
 rule "scheduler takes a data packet"
@@ -786,6 +842,7 @@ begin
   draining := false;
   for id: Id do
     expected[id] := EXPECT_NONE;
+    aborted_unopened[id] := false;
   end;
   expected_no_segment := false;
 
@@ -839,3 +896,15 @@ invariant "ring accounting matches the reservations"
     ring_free[d] + (reservation_count[d] > 0 ? reservations[d][0].length : 0)
       + (reservation_count[d] > 1 ? reservations[d][1].length : 0) = RING
   end;
+
+invariant "every queued tag has exactly one unaborted queue entry"
+  forall t: Tag do
+    (tag_map[t].state = TAG_QUEUED)
+    = exists p: 0..QUEUE_DEPTH-1 do
+        p < queue_count & queue[p].tag = t & !queue[p].aborted
+      end
+  end
+  & forall p: 0..QUEUE_DEPTH-1 do forall q: 0..QUEUE_DEPTH-1 do
+      p >= q | q >= queue_count | queue[p].aborted | queue[q].aborted
+      | queue[p].tag != queue[q].tag
+    end end;

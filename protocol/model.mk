@@ -6,11 +6,12 @@ MODEL_SECONDS := 300
 MODEL_PIN := $(if $(CPUS),taskset -c $(CPUS))
 
 # Each run names its model, the constants it changes, and the error it must end with
-MODEL_RUNS := messages messages_empty_last messages_ids4 messages_queue2 \
-	messages_rule1 messages_rule2 messages_rule3 messages_rule4 context
+MODEL_RUNS := messages messages_empty_last messages_ids4 messages_queue2 messages_aborts2 \
+	messages_rule1 messages_rule2 messages_rule3 messages_rule3_aborted messages_rule4 context
 
 # Upstream that keeps the rules, with and without the error cases
-NO_ERRORS := SEND_DESCRIPTOR_ERRORS=false SEND_PACKET_ERRORS=false
+NO_ERRORS := SEND_DESCRIPTOR_ERRORS=false SEND_ABORTS=false SEND_PACKET_ERRORS=false
+ABORTS_ONLY := SEND_DESCRIPTOR_ERRORS=false SEND_PACKET_ERRORS=false
 
 messages_source := protocol/messages.m
 messages_set :=
@@ -28,6 +29,11 @@ messages_queue2_source := protocol/messages.m
 messages_queue2_set := QUEUE_DEPTH=2 IDS=4 SEND_EMPTY_LAST=true $(NO_ERRORS)
 messages_queue2_expect :=
 
+# Aborted entries behind a queue head that cannot be dispatched
+messages_aborts2_source := protocol/messages.m
+messages_aborts2_set := DECODERS=1 QUEUE_DEPTH=2 IDS=4 $(ABORTS_ONLY)
+messages_aborts2_expect :=
+
 # Upstream that breaks one rule
 messages_rule1_source := protocol/messages.m
 messages_rule1_set := KEEP_RULE_1=false IDS=4 SEND_EMPTY_LAST=true $(NO_ERRORS)
@@ -40,6 +46,11 @@ messages_rule2_expect := deadlock
 messages_rule3_source := protocol/messages.m
 messages_rule3_set := KEEP_RULE_3=false IDS=4 SEND_EMPTY_LAST=true $(NO_ERRORS)
 messages_rule3_expect := deadlock
+
+# Rule 3 without the aborted segments that still hold a queue entry
+messages_rule3_aborted_source := protocol/messages.m
+messages_rule3_aborted_set := COUNT_ABORTED=false DECODERS=1 QUEUE_DEPTH=2 IDS=4 $(ABORTS_ONLY)
+messages_rule3_aborted_expect := deadlock
 
 messages_rule4_source := protocol/messages.m
 messages_rule4_set := KEEP_RULE_4=false IDS=4 SEND_EMPTY_LAST=true $(NO_ERRORS)

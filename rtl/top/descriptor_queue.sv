@@ -128,6 +128,13 @@ module descriptor_queue #(
         end
     end
 
+    // Unaborted held entries of the named tag, read only by the checks
+    logic [QUEUE_DEPTH-1:0] abort_found;
+
+    for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_found
+        assign abort_found[index] = held[index] && !aborted[index] && (tag[index] == abort_tag);
+    end
+
     assign aborted_span = SPAN'(aborted);
     assign full = count == 5'(QUEUE_DEPTH);
     assign empty = count == 5'd0;
@@ -141,6 +148,8 @@ module descriptor_queue #(
         $past(rst_n, 8) === 1'b1 && (push) |-> !full);
     no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 8) === 1'b1 && (pop) |-> !empty);
+    abort_has_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        $past(rst_n, 8) === 1'b1 && (abort) |-> $onehot(abort_found));
     head_mark_agrees: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 8) === 1'b1 && (!empty) |-> (head_aborted == aborted_span[head]));
 

@@ -454,15 +454,18 @@ module scheduler #(
 
                         // Descriptor
                         PACKET_DESCRIPTOR: begin
-                            parse_hold = queue_full;
                             want_notice = 1'b1;
                             notice_code = STATUS_REJECTED;
                             notice_names_segment = 1'b1;
                             state_write = 1'b1;
                             state_value = TAG_REJECTED;
                             case (tag_state)
+                                // Wait for room only to queue. A refused descriptor
+                                // takes no entry, and holding it at a full queue can
+                                // stop the ingress ahead of open segments' data.
                                 TAG_FREE: begin
                                     if (!desc_bad) begin
+                                        parse_hold = queue_full;
                                         want_notice = 1'b0;
                                         queue_push = 1'b1;
                                         state_value = TAG_QUEUED;
