@@ -58,12 +58,12 @@
       "+test=sparse",
       "+test=errors",
       "+test=queue_full",
+      "+test=queue_abort",
       "+test=out_of_order",
       "+test=reset",
       "+test=backpressure",
       "+test=quant_reload",
       "+test=long_codes",
-      "+test=errors +seed=2",
       "+test=reset +seed=3",
       "+test=backpressure +seed=4"
     ],

@@ -775,6 +775,50 @@ def queue_full(case):
     case.keep(warm, big, small, held, waiting)
 
 
+
+def queue_abort(case):
+    upstream = case.upstream
+    tables = ANNEX_K_TABLES
+    load_tables(upstream, compile_image(tables), annex_k_quant())
+
+    upstream.comment("one segment of 8,192 bytes open on every decoder")
+    big = []
+    for _ in range(case.decoders):
+        plan = case.plan(tables, case.blocks(MEDIUM, 6))
+        plan.data = pad_to_line(plan.data, 8192)
+        plan.length = 8192
+        big.append(plan)
+    for plan in big:
+        upstream.describe(plan)
+    for plan in big:
+        upstream.packet(plan)
+
+    upstream.comment("24 descriptors fill the queue")
+    queued = [case.plan(tables, case.blocks(MEDIUM, case.rng.randint(2, 3))) for _ in range(24)]
+    for plan in queued:
+        upstream.describe(plan)
+    assert first_placement(big + queued, case.decoders) == list(range(case.decoders)) + [None] * 24
+
+    # The aborted segment's data follows under the rejected tag, where it must be dropped
+    upstream.comment("descriptor that names the tag of the tenth queued segment, then the rest of the data")
+    victim = queued[9]
+    clash = case.plan(tables, case.blocks(MEDIUM, 1))
+    clash.tag = victim.tag
+    clash.length = victim.length
+    upstream.describe(clash, deliberate=True)
+    clash.pieces = victim.chunks()
+    case.expect[victim.number] = (ABORTED, 0)
+    case.expect[clash.number] = (REJECTED, 0)
+    case.violations["tag_reuse"] += 1
+    upstream.send()
+
+    case.expect_idle()
+    upstream.comment("segment on the freed tag")
+    reuse = case.plan(tables, case.blocks(MEDIUM, 2))
+    reuse.tag = victim.tag
+    upstream.send([reuse])
+    case.keep(big, queued[:9], queued[10:], reuse)
+
 def out_of_order(case):
     upstream = case.upstream
     tables = ANNEX_K_TABLES
@@ -1051,6 +1095,7 @@ CASES = {
     "sparse": (sparse, 2),
     "errors": (errors, 3),
     "queue_full": (queue_full, 4),
+    "queue_abort": (queue_abort, 10),
     "out_of_order": (out_of_order, 5),
     "reset": (reset, 6),
     "backpressure": (backpressure, 7),

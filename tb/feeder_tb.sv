@@ -463,6 +463,8 @@ module feeder_tb;
                          measured_completions, measured_end_ns);
             end
         end
+        // Match in any order, because completions of different segments may come in any order.
+        // A REJECTED descriptor and the ABORTED segment that it ends are two such segments.
         match = -1;
         foreach (completions[index]) begin
             if (!completion_seen[index] && completions[index].id == id && completions[index].stream == stream
@@ -608,9 +610,15 @@ module feeder_tb;
         end else begin
             stall_cycles++;
         end
-        if (stall_cycles > STALL_LIMIT || cycle > cycle_limit) begin
-            fault($sformatf("watchdog: %0d cycles without a transfer %s, with %0d completions and %0d descriptors outstanding",
-                            stall_cycles, activity, completions.size() - completions_matched, descriptors_pending));
+        if (stall_cycles > STALL_LIMIT) begin
+            fault($sformatf("watchdog: deadlock, no transfer for %0d cycles %s%s, with %0d completions and %0d descriptors outstanding",
+                            stall_cycles, activity,
+                            (s_axis_tvalid === 1'b1) ? " while s_axis_tready holds back the offered beat" : "",
+                            completions.size() - completions_matched, descriptors_pending));
+            end_run();
+        end else if (cycle > cycle_limit) begin
+            fault($sformatf("watchdog: run passed its limit of %0d cycles %s, with %0d completions and %0d descriptors outstanding",
+                            cycle_limit, activity, completions.size() - completions_matched, descriptors_pending));
             end_run();
         end
     end
