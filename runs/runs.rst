@@ -142,3 +142,25 @@ macros included.
      - 50,063 router markers
      - not recorded
      - 91.0% of the L
+   * - route-top-margin
+     - 2026-12-22
+     - feeder_top
+     - global route
+     - -610.1 at global route (+36.9 placed, repaired)
+     - -86,202
+     - +8.8 at FF, placed
+     - 1,059 gcell edges
+     - not routed to the end
+     - not recorded
+     - n/a
+   * - route-top-chain
+     - 2026-12-22
+     - feeder_top
+     - detailed route, not closed
+     - -659.2 at global route (+33.6 placed, repaired)
+     - -58,077
+     - -101.8 at FF on global routes (+8.1 placed)
+     - 21 gcell edges
+     - 73,190 router markers
+     - 13,932 cells (hold shift stage)
+     - n/a
