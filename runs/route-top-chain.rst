@@ -76,8 +76,16 @@ What failed or went unchecked
 
 The detailed route does not close, so the top has no clean GDS and no whole
 sign-off run. The ECO and final stages now keep the parasitics of a route
-with shorts, so that the views can be written and read; their figures are
-not recorded here. Not yet tried: stitching the top's chains by clock gate
+with shorts, so that the views can be written and read. The ECO stage read
+the routed top with its shorts before any repair::
+
+    timing: SS extracted setup wns -549.5 ps, tns -75272.6 ps, hold wns -39.2 ps
+    timing: FF extracted setup wns -125.9 ps, tns -173.6 ps, hold wns -37.4 ps
+    route: 10452 nets with a router violation
+
+Its own detailed route of 40,126 changed or faulty nets was stopped after
+17 minutes at about 240,000 markers, to free the cores, so the final stage,
+the GDS and the flat runs were not reached. Not yet tried: stitching the top's chains by clock gate
 within small tiles, which should free most of the scan-input hold buffers;
 keeping cells out of the north margin and the channel beside the notch (a
 first try with soft blockages stopped at global placement, GPL-0303 on the

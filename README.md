@@ -52,15 +52,16 @@ and the hand-off views of the top are open.
 
 Closed: the specification and review tables, the protocol models, the
 reference model and case generator, the RTL of both levels, the testbench with
-twelve passing runs, constraints for both modes, synthesis of both levels,
+thirteen passing runs, constraints for both modes, synthesis of both levels,
 placement of both levels with scan stitched, and the partition from
 placement to a signed-off GDS with its LEF, Liberty views and hand-off
 constraints.
 
 Open, each with its figure in signoff/pending: the top's detailed route,
 hold-buffer share, GDS and sign-off; flat timing and the clock arrival report across both
-levels; the partition's 54% utilization; the deadlock of DR-24 and the
-context switch of DR-25 from the third design review.
+levels; the partition's 54% utilization; the context switch of DR-25 from
+the third design review. The deadlock of DR-24 is fixed and covered by the
+run `queue_abort`.
 
 ## Building
 
