@@ -52,7 +52,7 @@ and the hand-off views of the top are open.
 
 Closed: the specification and review tables, the protocol models, the
 reference model and case generator, the RTL of both levels, the testbench with
-thirteen passing runs, constraints for both modes, synthesis of both levels,
+twelve passing runs, constraints for both modes, synthesis of both levels,
 placement of both levels with scan stitched, and the partition from
 placement to a signed-off GDS with its LEF, Liberty views and hand-off
 constraints.
