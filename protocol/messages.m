@@ -63,6 +63,7 @@ type
     aborted: boolean;
     id: Id;
   end;
+
   TagEntry: record
     state: TagState;
     id: Id;
@@ -341,7 +342,7 @@ end;
 
 procedure PopQueue();
 begin
-  for p: 0..QUEUE_DEPTH-2 do
+  for p: 0..QUEUE_DEPTH-1 do
     if p + 1 < queue_count then
       queue[p] := queue[p + 1];
     end;
