@@ -2,7 +2,7 @@
 
 PIN := taskset -c $(CPUS)
 PNR := $(PIN) laypnr -exit -no_splash -threads $(THREADS)
-COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl
+COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl tools/layout.tcl
 
 # Four-state simulation for the project's own checks; the script fills in the fields
 FOUR_STATE_SIM := $(PIN) poppy sim -f {files} --top {top} {plusargs}
