@@ -1,5 +1,7 @@
 # Stage loading
 
+source tools/layout.tcl
+
 # Open the previous stage's database with the timing views of a corner, SS unless named, and the constraints
 proc open_stage {odb {corner SS}} {
     global driver_libs macro_libs sdc_file platform_dir

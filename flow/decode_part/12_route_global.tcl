@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # Route on the grid of gcells, stopping on any overflow that remains
+file mkdir $build_dir/reports
 global_route -verbose -congestion_report_file $build_dir/reports/congestion.rpt
 
 # Repair timing on the global routes, at both corners, and route the changes again

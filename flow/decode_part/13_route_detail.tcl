@@ -7,6 +7,7 @@ open_stage $build_dir/12_route_global.odb
 set_propagated_clock [all_clocks]
 
 # Route on the tracks and write what breaks the rules
+file mkdir $build_dir/reports
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the rows, so that every well and rail runs through
@@ -15,10 +16,7 @@ check_placement
 global_connect
 
 # Count what is left for the ECO
-detailed_route -check_only -output_drc $build_dir/reports/route_drc.rpt
-set report [open $build_dir/reports/route_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
+set markers [layout_count_violations $build_dir/reports/route_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/reports/antenna.rpt]
 puts "route: $markers router violations, $antennas antenna violations"
 

@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 # Repair hold, and setup only where it fails, changing as few cells as it can
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -few_cells
+    repair_timing -setup -setup_margin 0 {*}$layout_repair_few_cells
 }
 detailed_placement
 
@@ -99,10 +99,7 @@ check_placement
 global_connect
 
 # Count what is left
-detailed_route -check_only -output_drc $build_dir/reports/eco_drc.rpt
-set report [open $build_dir/reports/eco_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
+set markers [layout_count_violations $build_dir/reports/eco_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 puts "route: $markers router violations, $antennas antenna violations after the ECO"
 

@@ -14,7 +14,7 @@ stitch_scan_chains $scan_chains scan_in scan_out 10.0 top
 # Buffer every port, and the scan enable, which case analysis holds in this mode
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$layout_repair_case_ports
 
 # Legalize
 detailed_placement

@@ -33,7 +33,7 @@ foreach macro $macros {
 # Build the tree of the registers
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -sink_clustering_size $clock_leaf_size
+    {*}[layout_tree_skew $clock_max_skew] -sink_clustering_size $clock_leaf_size
 
 # Give each macro a leaf buffer of its own, fed like the nearest leaf of the register tree
 # A macro's clock pin loads as much as 50 register pins, so it can't share a

@@ -17,7 +17,7 @@ set_dont_use $dont_use_cells
 # chain and the western links' beats enter the band, and the detailed router
 # settles them.
 file mkdir $build_dir/reports
-global_route -verbose -congestion_iterations 100 -allow_congestion \
+global_route -verbose -congestion_iterations 100 -allow_congestion {*}$layout_route_tracks \
     -congestion_report_file $build_dir/reports/congestion.rpt
 
 # Leave the repairs to the ECO on extracted wires

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # Extract the wires, and read them back for both corners, since repairs time by what they read
 # Keep the parasitics of a route that still has shorts, so that the repairs
 # and reports run; the router's markers stay counted.
-extract_parasitics -allow_connection_faults -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics {*}$layout_extract_faults -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/13_route_detail.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/13_route_detail.spef
@@ -48,7 +48,7 @@ global_route -start_incremental
 # Repair hold, and setup only where it fails, changing as few cells as it can
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -few_cells
+    repair_timing -setup -setup_margin 0 {*}$layout_repair_few_cells
 }
 detailed_placement
 
@@ -78,7 +78,7 @@ puts "route: [dict size $changed] nets changed or faulty, $rewired of them unrou
 
 # Route the changes
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 {*}[layout_route_time_limit 1800] -verbose 1
 
 # Fill the rows again
 filler_placement $filler_cells
@@ -86,10 +86,7 @@ check_placement
 global_connect
 
 # Count what is left
-detailed_route -check_only -output_drc $build_dir/reports/eco_drc.rpt
-set report [open $build_dir/reports/eco_drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
+set markers [layout_count_violations $build_dir/reports/eco_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 puts "route: $markers router violations, $antennas antenna violations after the ECO"
 

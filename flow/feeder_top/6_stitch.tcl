@@ -84,7 +84,7 @@ foreach port [$block getBTerms] {
 
 # Repair slew and load, the scan enable included
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$layout_repair_case_ports
 
 # Legalize the placement
 detailed_placement

@@ -19,9 +19,9 @@ set_wire_rc -clock -layer M5
 # so the builder places the trunk itself. Copies of the clock gates keep
 # the gated branches local.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[layout_tree_skew $clock_max_skew] \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
-    -distance_between_buffers $clock_buffer_distance -clone_clock_gates
+    -distance_between_buffers $clock_buffer_distance {*}$layout_tree_gate_copies
 detailed_placement
 check_placement
 global_connect

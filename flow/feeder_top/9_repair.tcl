@@ -19,7 +19,7 @@ set_dont_use $dont_use_cells
 # can and to spend more area on the period.
 estimate_parasitics -placement
 repair_design
-set_opt_config -area_per_period 20 -close_reachable 1
+layout_setup_effort 20
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalize and join the supply pins of the new cells
