@@ -33,7 +33,7 @@ top_input_15_final := $(TOP_BUILD)/14_eco.odb $(TOP_PART_VIEWS) $(TOP_PART_CLOCK
 # Scripts that a stage sources beside its own, settings and the common ones
 TOP_STAGE_TCL := flow/$(TOP)/stage.tcl
 TOP_CLOCK_TCL := $(TOP_STAGE_TCL) flow/$(TOP)/clock.tcl flow/$(PART)/clock.tcl
-top_sources_8_cts := $(TOP_CLOCK_TCL)
+top_sources_8_cts := $(TOP_CLOCK_TCL) flow/$(TOP)/scan_order.tcl
 top_sources_9_repair := $(TOP_STAGE_TCL)
 top_sources_10_hold := $(TOP_STAGE_TCL)
 top_sources_11_hold_shift := $(TOP_STAGE_TCL)
@@ -84,7 +84,7 @@ signoff-top: route-top gds-top
 $(TOP_BUILD)/reports/placed_timing_func.rpt: $(TOP_BUILD)/7_report.sha
 	@echo "layout: $(TOP) 7_report"
 	@$(PNR) flow/$(TOP)/7_report.tcl >$(TOP_BUILD)/7_report.log 2>&1 || { tail -30 $(TOP_BUILD)/7_report.log; exit 1; }
-	@grep -E "^(timing|density):" $(TOP_BUILD)/7_report.log
+	@grep -E "^(timing|density|route):" $(TOP_BUILD)/7_report.log
 
 # Floorplan and scan checks of each level's placed DEF
 KIT_LEF_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef

@@ -43,37 +43,19 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: [llength [$group getInsts]] tensor port registers fenced under their pins"
 
-# Fence each link stage's registers in front of its partition's pins
-# A fence is 12 rows deep across the partition's width. Cells outside a group
+# Fence each link stage's registers beside its partition
+# A fence is 12 rows deep across the partition's width, along its north edge. Cells outside a group
 # may not enter its fence, so the fences are kept shallow and the rest of the
-# channel stays open to the stages' logic and to other units. The band under
-# the notch holds the port fence, so each eastern link is fenced in the upper
-# 40 um of the channel or strip on its side away from the other one.
+# channel stays open to the stages' logic and to other units. A bottom-row
+# link stands in front of its partition's pins, in the middle channel or in
+# the band under the notch, below the port fence. A top-row link stands in the
+# north margin above its partition: in front of the pins the middle channel
+# would hold 70% of its area in cells, over the 60% that the floorplan allows.
 foreach partition $partitions {
     lassign $partition decoder box
     set region [odb::dbRegion_create $block link$decoder]
-    if {[$box yMin] > $middle_y} {
-        odb::dbBox_create $region [$box xMin] [expr {[$box yMin] - $halo_y - 12 * $row_dbu}] \
-            [$box xMax] [expr {[$box yMin] - $halo_y}]
-    } elseif {[$box xMax] < $notch_x} {
-        odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + $halo_y}] \
-            [$box xMax] [expr {[$box yMax] + $halo_y + 12 * $row_dbu}]
-    } else {
-        set west_edge 0
-        foreach other $partitions {
-            set other_box [lindex $other 1]
-            if {[$other_box yMax] < $middle_y && [$other_box xMax] < [$box xMin]} {
-                set west_edge [expr {max($west_edge, [$other_box xMax])}]
-            }
-        }
-        if {$west_edge < $notch_x} {
-            set side_x [list [expr {$west_edge + $halo_x}] [expr {[$box xMin] - $halo_x}]]
-        } else {
-            set side_x [list [expr {[$box xMax] + $halo_x}] [$core xMax]]
-        }
-        odb::dbBox_create $region [lindex $side_x 0] [expr {[$box yMax] - 40 * $dbu}] \
-            [lindex $side_x 1] $fence_floor
-    }
+    odb::dbBox_create $region [$box xMin] [expr {[$box yMax] + $halo_y}] \
+        [$box xMax] [expr {[$box yMax] + $halo_y + 12 * $row_dbu}]
     set group [odb::dbGroup_create $region link$decoder]
     foreach inst [$block getInsts] {
         if {[string match "g_link\\\[$decoder\\\]*" [string map {\\ {}} [$inst getName]]]} {

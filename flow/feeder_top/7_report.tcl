@@ -134,6 +134,11 @@ foreach {name boxes} $regions {
 }
 close $density_report
 
+# Route a copy of the placement and write where it is crowded
+set routable [layout_check_routability $build_dir/reports/routability.rpt]
+puts "route: placement [expr {$routable ? {should route clean} : {will not route clean}}],\
+    crowded places in $build_dir/reports/routability.rpt"
+
 # Print the summary
 puts "timing: setup wns [format %.1f [worst_slack -max]] ps, tns [format %.1f [total_negative_slack -max]] ps"
 puts "timing: hold wns [format %.1f [worst_slack -min]] ps"

@@ -5,6 +5,8 @@ source flow/common/stage.tcl
 source flow/feeder_top/stage.tcl
 source flow/decode_part/clock.tcl
 source flow/feeder_top/clock.tcl
+source flow/common/scan.tcl
+source flow/feeder_top/scan_order.tcl
 open_top_stage $build_dir/6_stitch.odb {SS FF}
 
 # Bar the cells that no step may use
@@ -45,8 +47,15 @@ for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
     set net $next
 }
 
-# Report the tree, with the port budgets still on the ideal clock until the next stage
+# Order the chains by clock arrival
+# Stitched by place alone, neighbouring flops hang on different clock gates,
+# and shift mode needed a hold buffer at most hops (11,000 of them). Within
+# runs of 32 flops each hop now goes to an equal or earlier clock.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+order_chains_by_clock scan_in $scan_chains $scan_run FF
+
+# Report the tree, with the port budgets still on the ideal clock until the next stage
 estimate_parasitics -placement
 report_balance tree {SS FF}
 report_corners tree {SS FF}

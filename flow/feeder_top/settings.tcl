@@ -41,6 +41,7 @@ set place_density 0.65
 
 # Scan
 set scan_chains 8
+set scan_run 32
 
 # Clock tree
 # The top's registers sit behind 288 clock gates and are spread along the
