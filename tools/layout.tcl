@@ -46,3 +46,22 @@ proc layout_count_violations {report} {
     close $file
     return $markers
 }
+
+# Check the wiring for opens, dead ends and loops by metal alone; return the fault count
+proc layout_count_wiring_faults {} {
+    check_wiring
+}
+
+# Open an edit that can be taken back with its wiring
+proc layout_begin_trial {} {
+    begin_trial
+}
+
+# Close the newest trial, keeping its edits or taking them back
+proc layout_end_trial {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
