@@ -29,7 +29,7 @@ define stamp
 endef
 
 .PHONY: all synth-part synth-top place-part route-part views-part picture-part signoff-part equiv-part early \
-	early-part early-top signoff-design ci clean-part FORCE
+	early-part early-top signoff-design signoff ci clean-part FORCE
 .SECONDEXPANSION:
 
 all: place-part route-part views-part synth-top
@@ -70,6 +70,15 @@ runs/$(PART).png: $(PART_BUILD)/$(PART)_final.def flow/$(PART)/picture.tcl
 # Whole sign-off of the routed partition
 signoff-part: route-part views-part
 	taskset -c $(CPUS) signoff run signoff/$(PART).toml
+
+# Every level from its sources to GDS, each level's whole sign-off run, then the project's own checks
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # Constraints and taps of each level before routing
 early: early-part early-top

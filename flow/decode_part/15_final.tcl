@@ -9,7 +9,7 @@ file mkdir $build_dir/reports
 
 # Stop on an open, a short or a cell off its site
 check_placement
-set faults [check_wiring]
+set faults [layout_count_wiring_faults]
 if {$faults > 0} {
     error "route: $faults wiring faults"
 }

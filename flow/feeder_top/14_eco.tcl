@@ -31,17 +31,22 @@ report_corners extracted {SS FF}
 
 # Find the nets that the router left with a violation
 set report [open $build_dir/reports/route_drc.rpt]
+set text [read $report]
+close $report
+set markers_before [regexp -all -line {^violation type:} $text]
 set faulty {}
-foreach {match name} [regexp -all -inline {net:([^\s,]+)} [read $report]] {
+foreach {match name} [regexp -all -inline {net:([^\s,]+)} $text] {
     set net [$block findNet [string map {\\ {}} $name]]
     if {$net ne "NULL" && ![$net isSpecial]} {
         dict set faulty [$net getName] $net
     }
 }
-close $report
 puts "route: [dict size $faulty] nets with a router violation"
 
-# Open the routes for edits
+# Open the routes for edits, as a trial that can be taken back
+# On a route that does not close, rerouting the changed nets can leave more
+# markers than before; the ECO is then taken back whole.
+layout_begin_trial
 remove_fillers
 global_route -start_incremental
 
@@ -85,8 +90,15 @@ filler_placement $filler_cells
 check_placement
 global_connect
 
-# Count what is left
+# Count what is left, and keep the ECO only if the route is no worse
 set markers [layout_count_violations $build_dir/reports/eco_drc.rpt]
+if {$markers > $markers_before} {
+    layout_end_trial 0
+    set markers [layout_count_violations $build_dir/reports/eco_drc.rpt]
+    puts "route: the ECO left more router violations than the $markers_before before it, and is taken back"
+} else {
+    layout_end_trial 1
+}
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 puts "route: $markers router violations, $antennas antenna violations after the ECO"
 

@@ -14,7 +14,7 @@ file mkdir $build_dir/reports
 # A route that is not clean still goes on to its views, so that sign-off can
 # read it; the count is printed for the run record.
 check_placement
-set faults [check_wiring]
+set faults [layout_count_wiring_faults]
 puts "route: $faults wiring faults in the final layout"
 
 # Write the final layout and netlist before extraction
