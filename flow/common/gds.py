@@ -10,6 +10,25 @@ def say(text):
     print(f"gds: {text}", flush=True)
 
 
+def block_sizes(lef_files):
+    # Read the size of each macro of class BLOCK from the LEF files, in um
+    sizes = {}
+    for path in lef_files:
+        name = None
+        block = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                    block = False
+                elif name and words[:2] == ["CLASS", "BLOCK"]:
+                    block = True
+                elif name and block and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
 def merge(def_file, out_file, top, tech_file, lef_files, gds_files, allow_empty):
     # Read the DEF with the kit's layer map and the LEFs given, not the ones the technology names
     technology = pya.Technology()
@@ -20,6 +39,26 @@ def merge(def_file, out_file, top, tech_file, lef_files, gds_files, allow_empty)
     layout = pya.Layout()
     layout.read(def_file, options)
     say(f"read {def_file} with {len(lef_files)} LEF files")
+
+    # Place the mirrored and rotated blocks by their LEF size
+    # A block that the LEF names as FOREIGN has no shapes while the DEF is
+    # read, so a mirrored one is placed at its DEF point as if it had no
+    # size, and would overlap the row below it once its GDS fills it.
+    sizes = block_sizes(lef_files)
+    top_cell = layout.cell(top)
+    moved = 0
+    for inst in top_cell.each_inst():
+        trans = inst.dcplx_trans
+        if inst.cell.name not in sizes or not inst.cell.dbbox().empty():
+            continue
+        if not trans.is_mirror() and trans.angle == 0:
+            continue
+        width, height = sizes[inst.cell.name]
+        turned = pya.DCplxTrans(1.0, trans.angle, trans.is_mirror(), 0.0, 0.0) * pya.DBox(0, 0, width, height)
+        inst.dcplx_trans = pya.DCplxTrans(1.0, trans.angle, trans.is_mirror(),
+                                          trans.disp.x - turned.left, trans.disp.y - turned.bottom)
+        moved += 1
+    say(f"placed {moved} mirrored or rotated blocks by their LEF size")
 
     # Empty the cells that the LEFs drew, keeping the vias, so that the GDS files fill them
     top_index = layout.cell(top).cell_index()
@@ -51,7 +90,10 @@ def merge(def_file, out_file, top, tech_file, lef_files, gds_files, allow_empty)
             say(f"error: {cell.name} is placed nowhere")
             errors += 1
 
-    merged.write(out_file)
+    # Write without the time of day, so that a rebuild from the same layout gives the same file
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(out_file, save_options)
     say(f"wrote {out_file} with {merged.cells()} cells")
     return errors
 
