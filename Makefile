@@ -89,11 +89,11 @@ early-part: $(PART_BUILD)/$(PART).def
 early-top: $(TOP_BUILD)/synth/$(TOP).v views-part
 	taskset -c $(CPUS) signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/synth/$(TOP).v
 
-# Design descriptions, lock and bench; the partition is tested where it stands, by the top's bench
+# Design descriptions, lock, bench, mutants and coverage; the partition is tested where it stands, by the top's bench
 signoff-design:
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(PART).toml --only lock,design,bench,mutants \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(PART).toml --only lock,design,bench,mutants,coverage \
 		--out $(BUILD_DIR)/signoff/ci-$(PART) -j $(SIGNOFF_JOBS)
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage \
 		--out $(BUILD_DIR)/signoff/ci-$(TOP) -j $(SIGNOFF_JOBS)
 
 # Pieces that CI runs

@@ -101,8 +101,13 @@ notch's inner edge, where the tensor and completion ports sit. Ingress, reset
 and scan pins sit on the west edge near the middle line, and the clock port at
 the middle of the south edge. The top logic lives in the channels, the band
 and strips of 13.8 um along the west edge and the east edge under the notch:
-the ingress and scheduler in the west, link staging and the writer's gather
-unit beside each partition's pins, and the tensor port registers in the band.
+the ingress and scheduler in the west, the tensor port registers in the band,
+and each partition's link staging fenced along its north edge, which for the
+bottom row is the port edge and for the top row the north margin, since the
+middle channel can't hold the top row's links as well at 60% density. The
+writer's gather units are placed without fences: fenced beside their
+partitions they took the rows that the scheduler needs, or crowded the
+channel beside the notch (run route-top-scan-order).
 The top routes signals up to M7 and crosses the partitions on M6 and M7. M8
 and M9 carry the top's power mesh.
 
@@ -176,6 +181,25 @@ partition and 44,925 for the top, so eight decoders come nearest 208,000 at
 limits state 48,000 cells for the partition and 32,000 for the top, twice the
 requirements' estimates; synthesis may hold 1.5 times those, so the top's
 count lies within them. The run record synth-first gives the counts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2d08d13``, the last commit that changed rtl/.
+From then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit and in runs/. The outline is frozen with it:
+
+==============================  =======================================
+Item                            Frozen value
+==============================  =======================================
+partition outline               114.048 x 170.640 um (aspect 1.496)
+top bounding box                653.184 x 381.780 um (1.711 to 1)
+notch                           east of x 391.878 um, north of y 190.890 um
+channels                        11.664 um between columns, 11.880 um
+                                between rows
+==============================  =======================================
+
+CI runs sign-off's coverage check at both levels from the freeze on.
 
 Verification
 ------------
