@@ -392,9 +392,10 @@ passes, and only the chosen unit drives a slot, so the chain carries one line.
 With eight partitions the chain runs from west to east along the middle line,
 through the bottom and the top partition of each column in turn (links 0, 5,
 1, 6, 2, 7, 3 and 4), and ends under the tensor pins. Synthesis keeps each
-gather unit whole, so that its stage of the chain is placed beside its
-partition's pins, and one bus of 512 wires, not one line from each unit,
-reaches the band.
+gather unit whole, so that it can be placed as one group, and one bus of 512
+wires, not one line from each unit, reaches the band. The placement leaves the
+units free, and they gather toward the notch's mouth, where the top's route
+is most crowded (run route-top-scan-order).
 
 A partition must send whole lines. The four beats of a line carry one
 ``beat_addr``, and a completion beat comes only between lines. The RTL asserts
