@@ -164,3 +164,25 @@ macros included.
      - 73,190 router markers
      - 13,932 cells (hold shift stage)
      - n/a
+   * - route-top-scan-order
+     - 2026-12-22
+     - feeder_top
+     - GDS; detailed route not closed
+     - -53.9 final (+81.4 placed, -566.5 at global route)
+     - -238
+     - -64.5 at FF, final
+     - 0 gcell edges (global route on real tracks)
+     - 30,344 router markers; 29,732 after the ECO (20,379 opens)
+     - 13,337 cells (hold shift stage)
+     - 85.3% of the L
+   * - signoff-part-frozen
+     - 2026-12-22
+     - decode_part
+     - whole sign-off run, SIGNOFF PASS
+     - +173.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,082
+     - 51.8%
