@@ -186,3 +186,14 @@ macros included.
      - 0
      - 10,082
      - 51.8%
+   * - signoff-top-first
+     - 2026-12-22
+     - feeder_top
+     - sign-off run stopped in DRC, no verdict
+     - -36.5 flat at SS on the route with opens
+     - -136
+     - -62.1 flat at FF
+     - n/a
+     - 20,379 opens and 99 shorts in sign-off's LVS
+     - 13,337 cells (hold shift stage)
+     - 85.3% of the L

@@ -1,9 +1,12 @@
-First whole sign-off run of the top
-===================================
+First sign-off run of the top
+=============================
 
-This is the first whole run of ``signoff run signoff/feeder_top.toml
---record`` on the top of run route-top-scan-order, whose detailed route does
-not close, at commit 2cd4800, on 7 cores with ``-j 4``. The flat timing and
+This is the first run of ``signoff run signoff/feeder_top.toml --record`` on
+the top of run route-top-scan-order, whose detailed route does not close, at
+commit 2cd4800, on 7 cores with ``-j 4``, and again on 15 cores with
+``-j 12``. Neither reached a verdict: the DRC of the top's GDS covers 515
+windows and took about 4 windows a minute on 12 cores, so the second run was
+stopped at window 51, and no row of the top was written to runs/signoff.csv. The flat timing and
 the clock arrival report (``make flat-timing``, ``make clock-arrivals``) read
 the netlists and parasitics that this run exported, and the own checks read
 its final DEF and netlist.
@@ -32,6 +35,10 @@ Result
           fail opens: 20379 of 86474 nets open: scan_in[44] (rebuffer1501/A on M1 at 0.414 169.758 um
           does not reach port scan_in[44]), ...
     OPEN  routing      3 of 19 items passed, 1992 s
+
+The run on 15 cores gave the same items, and also::
+
+    PASS  mutants      2 of 2 items passed, 1097 s
 
 The extraction writes a net without connections for a net that the router
 left open, and the timer stops on it, so parasitics, slack, clocks,
@@ -74,5 +81,5 @@ What failed or went unchecked
 -----------------------------
 
 Everything that needs the top's extracted timing is open, as listed above.
-The verdict of the run and the checks that finished after this record was
-written are in runs/runs.rst.
+The DRC, the levels check and the record were not reached, so the run has no
+verdict. The DRC alone needs about two hours on 12 cores at this size.

@@ -27,8 +27,9 @@ signoff-part-frozen), with its own utilization check open. The top
 `feeder_top` goes through every stage to GDS, but its detailed route does not
 close: the third try (run route-top-scan-order) left 30,344 router markers,
 20,000 of them at the notch's mouth, and the ECO left 20,379 opens. The top's
-whole sign-off run, the flat timing and the clock arrivals were made on that
-layout and miss (run signoff-top-first).
+sign-off run was made on that layout and stopped in its DRC before a verdict,
+and the flat timing and the clock arrivals, made on its exports, miss (run
+signoff-top-first).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,13 +59,13 @@ testbench with twelve passing runs, constraints for both modes, synthesis of
 both levels, scan in both levels with 72 chains that shift through the final
 netlists, the partition from placement to a signed-off GDS with its LEF,
 Liberty views and hand-off constraints, and the top from placement to GDS and
-the flat GDS, with a whole sign-off run, the flat timing and the clock
-arrival report made on it.
+the flat GDS, with the flat timing and the clock arrival report made on it.
 
 Open, each with its figure in signoff/pending: the top's detailed route
 (three tries have missed, so the flow goes on from the best routed database),
-and with it the top's DRC, LVS, extraction, timing, power and IR drop, the
-flat timing and the skew across both levels; the top's hold-buffer share
+and with it the top's DRC, LVS, extraction, timing, power and IR drop, a
+whole sign-off run of the top with its verdict, the flat timing and the skew
+across both levels; the top's hold-buffer share
 after the ECO; the partition's 54% utilization; the context switch of DR-25
 from the third design review.
 
