@@ -334,3 +334,58 @@ settle.
        The top now synthesizes to 46,168 cells.
      - RTL assertion ``completion_fits`` in every bench run; synthesis cell
        count
+
+Changes after the third top route
+---------------------------------
+
+The third route of the top missed again at the notch's mouth, and the tensor
+writer was changed. The change was worked through against the plan as the
+reviews above were, and the cases below are those that it had to settle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - The line chain was one path of a cycle from the selection register
+       through all eight gather units to the ``tbuf_*`` register, and
+       ``tbuf_ready`` enabled the selection register across the die. The
+       placement drew every unit toward the notch's mouth to shorten it, the
+       route left 30,344 markers there, and on global routes the path missed
+       by 566 ps (run route-top-scan-order).
+     - serious
+     - A pipeline register ends the chain's two western runs; the eastern run
+       starts from it one cycle later. The arbiter loads a grant register
+       beside it and each unit a selection register one cycle later, so no
+       path crosses the die twice. A skid register beside the ``tbuf_*``
+       register takes the line that arrives in the cycle in which the output
+       stalls, so that the stages are held by a registered flag and
+       ``tbuf_ready`` stays under the tensor pins. Link completions travel in
+       four registered steps along the same runs, one at a time, and the
+       notice register no longer takes part in their arbitration. Each unit
+       is fenced beside its own partition.
+     - every bench run (all lines and completions are checked against the
+       reference model under ``tbuf_ready`` and ``cpl_ready`` patterns);
+       assertions ``lines_in_range``, ``lines_taken_in_range`` and
+       ``tbuf_steady``; the top's route (run route-top-pipeline)
+   * - DR-34
+     - The grant and pipeline stages add two cycles from a line's last beat
+       to its first credit, so the writer uses 12 of the 16 cycles that a
+       decoder sending a beat every two cycles allows, and the skid register
+       adds 532 flops,
+       which took the top's synthesis to 49,908 cells, over 1.5 times its
+       32,000-cell setting.
+     - moderate
+     - The gather units take each beat straight from the partition's port
+       register, without an input register, and offer a line from the edge
+       after its last beat is written. The unit's latency is unchanged, so
+       the loop takes all 16 cycles (12 in the writer, 4 in the partition)
+       with no register on the beat or credit path at the top, and the top
+       synthesizes to 47,703 cells.
+     - run ``workload`` (477.9 symbols per 1,000 cycles per decoder);
+       sign-off's size check

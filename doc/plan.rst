@@ -201,6 +201,18 @@ channels                        11.664 um between columns, 11.880 um
 
 CI runs sign-off's coverage check at both levels from the freeze on.
 
+Changes after the freeze:
+
+=========================  ==================================================
+Change                     Reason
+=========================  ==================================================
+tensor writer pipelined    the third top route missed at the notch's mouth,
+(top only)                 where the placement drew every gather unit to
+                           shorten the one-cycle line chain, which missed by
+                           566 ps on global routes (run route-top-scan-order;
+                           design review DR-33 and DR-34)
+=========================  ==================================================
+
 Verification
 ------------
 

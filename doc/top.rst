@@ -305,9 +305,10 @@ that samples ``rst_n`` high, whatever the width of the reset. The count covers
 the beats and credits that the partitions sent before the reset. A
 partition's ``rst_n`` pin is low three cycles after ``rst_n``, the partition
 registers it, and its output registers are clear two edges later. The last
-stale beat or credit therefore reaches the link and writer input registers at
-the fifth edge after the edge that samples ``rst_n`` low, while they are
-still in reset, which leaves two cycles to spare with a reset of one cycle.
+stale beat or credit therefore reaches the link input registers and the
+writer's gather units by the fifth edge after the edge that samples ``rst_n``
+low, while they are still in reset, which leaves two cycles to spare with a
+reset of one cycle.
 
 The partitions leave reset one cycle ahead of the top at their pins. Their
 first link credits then reach link staging after it has left reset, and the
@@ -372,30 +373,52 @@ Tensor writer
 The tensor writer (``tensor_writer``) takes the beats of the ``NUM_DECODERS``
 beat links, gathers the coefficient beats of each link into 512-bit tensor
 lines and writes one line a cycle to the tensor buffer. Each link has its own
-gather unit (``tensor_writer_link``) with an input register, two line slots of
-four beats and a queue of four completions. Beat *b* of a line (0 to 3, in
-arrival order) fills bits 128b+127 to 128b of its slot, and the line takes the
-``beat_addr`` of its first beat.
+gather unit (``tensor_writer_link``) with two line slots of four beats and a
+queue of four completions, which take each beat straight from the partition's
+port register. Beat *b* of a line (0 to 3, in arrival order) fills bits
+128b+127 to 128b of its slot, and the line takes the ``beat_addr`` of its
+first beat. A line is offered to the arbiter from the edge after its last beat
+is written, so the beat decode stays off the path into the arbiter.
 
-A line leaves in three stages. At the edge at which its last beat is written,
-the line arbiter (``tensor_writer_arbiter``) may already choose it and load the
-selection register. At the next edge at which the ``tbuf_*`` register is empty
-or its line is accepted, the chosen line moves into the ``tbuf_*`` register.
-One edge later its slot is freed and its four credits are counted. The slot
-therefore holds the line until the ``tbuf_*`` register has taken it, and
-``tbuf_ready`` only enables the output register, the selection register and
-the arbiter's priority register, all of which sit under the tensor pins.
+A line leaves through the grant stage, the selection stage, the pipeline
+stage and the output register. From the edge after its last beat is written,
+the line arbiter (``tensor_writer_arbiter``) may choose it and load the grant
+register, which sits beside the arbiter. At the next edge the selection
+register beside the unit takes it, at the edge after that the pipeline
+register, and then it moves into the ``tbuf_*`` register, or into the skid
+register when the ``tbuf_*`` register holds a line that is not accepted. One
+edge later its slot is freed and its four credits are counted. The three
+stages move together, held by a registered flag that is set at an edge after
+which the ``tbuf_*`` register and the skid register are both full.
+``tbuf_ready`` therefore reaches only the output register, the skid register
+and that flag, all of which sit under the tensor pins, and the flag has a
+whole cycle to reach the stages and the units across the die. The
+``tbuf_*`` register takes the skid register's line before a new one, so lines
+leave in the order in which they were chosen. The stages carry each line's
+link number for the output registers, which count the accepted lines of each
+link; each unit takes the acceptances and the completion pops into registers
+of its own, and frees its slot itself at the edge after its line leaves the
+pipeline stage.
 
 The selected line reaches the ``tbuf_*`` register through a chain of the
 gather units. Each unit ORs its selected slot into the 512-bit chain as it
 passes, and only the chosen unit drives a slot, so the chain carries one line.
-With eight partitions the chain runs from west to east along the middle line,
-through the bottom and the top partition of each column in turn (links 0, 5,
-1, 6, 2, 7, 3 and 4), and ends under the tensor pins. Synthesis keeps each
-gather unit whole, so that it can be placed as one group, and one bus of 512
-wires, not one line from each unit, reaches the band. The placement leaves the
-units free, and they gather toward the notch's mouth, where the top's route
-is most crowded (run route-top-scan-order).
+With eight partitions the chain has three runs, each from west to east along
+the middle line: the bottom partitions of columns 1 to 3 (links 0, 1 and 2),
+the top partitions of columns 1 to 3 (links 5, 6 and 7), and the bottom
+partitions of columns 4 and 5 (links 3 and 4). The pipeline register takes the
+OR of the first two runs' ends; the third run reads the selection one cycle
+later, starts from the pipeline register and ends under the tensor pins.
+Synthesis keeps each gather unit whole, so that it can be placed as one group,
+and one bus of 512 wires, not one line from each unit, reaches the band.
+
+In the first three routes of the top the chain was one path of a cycle from
+the selection register through all eight units to the ``tbuf_*`` register. The
+placement then drew every unit toward the notch's mouth, where the route did
+not close, and on global routes that path missed by 566 ps (run
+route-top-scan-order). With the pipeline register each run spans at most
+three columns, and each unit is fenced in a column channel beside its own
+partition, away from the channel between columns 3 and 4.
 
 A partition must send whole lines. The four beats of a line carry one
 ``beat_addr``, and a completion beat comes only between lines. The RTL asserts
@@ -414,13 +437,15 @@ completion never finds the queue full.
 ====================  ===========================================  ==============
 Store                 Contents                                     Bits (N = 8)
 ====================  ===========================================  ==============
-input registers       one beat of each link                        1,200
 line slots            two lines of four beats and their address    8,512
                       for each link
 completion queues     four records of 37 bits and a 2-bit count    1,248
                       of lines ahead for each link
+pipeline register     the first two runs' line and its address    532
 ``tbuf_*`` register   one line and its address                     532
+skid register         one line and its address                     532
 ``cpl_*`` register    one completion                               25
+completion gather     the first two runs' completion record        37
 finish register       slot and quantization slots, decoder index   15
 notice register       one notice of the scheduler                  25
 ====================  ===========================================  ==============
@@ -432,23 +457,36 @@ Arbitration
 ~~~~~~~~~~~
 
 Lines are arbitrated round robin among the links that offer one, starting
-after the link that won last. A link offers its oldest line that is neither in
-the selection register nor waiting to be freed, so two lines of one link leave
-in order and can leave in consecutive cycles. With ``tbuf_ready`` held high
-and every link offering lines, the writer sends one line every cycle and each
+after the link that won last. A link offers its oldest line that is not in the
+selection or the pipeline stage and not being freed, so two lines of one link
+leave in order. A unit learns of its grant only from its selection register,
+so in the cycle after a grant its request still shows the granted line, and
+the arbiter passes over the link in the grant register. A link therefore
+sends at most one line every two cycles, four times the line rate of a
+decoder that sends a beat every two cycles. With ``tbuf_ready`` held high and
+every link offering lines, the writer sends one line every cycle and each
 link gets one line in ``NUM_DECODERS`` cycles.
 
 A completion record from a link is held until every line that the link sent
 before it has been accepted on ``tbuf_*``. Each queue entry counts these lines
-when the completion arrives (at most three: two slots and the output register)
-and counts down as the link's lines are accepted. The completion then takes
-part in a second round-robin arbitration with ``NUM_DECODERS + 1`` requesters:
-the links, and after them the notice register. A link completion is offered
-only while the finish register is empty. It loads ``cpl_*`` and ``finish_*``
-at the same edge, so the scheduler learns of it at the moment that the
-completion is offered on ``cpl_*``. ``cpl_id``, ``cpl_stream`` and
-``cpl_status`` take the record's segment, stream and status, and
-``finish_decoder`` the link's index.
+when the completion arrives (at most four: two slots, the output register and
+the skid register) and counts down as the link's lines are accepted. The
+completion then takes part in a second round-robin arbitration among the
+links. A unit's request is registered beside the arbiter, and a link
+completion is offered only while the finish register is empty, no other link
+completion is on its way, and three cycles have passed since the last one
+left, while the unit's registered request may still show it. Once chosen, it
+travels in
+four cycles along the chain's runs: the choice register beside the arbiter, a
+pick register beside each unit, which gates the unit's record onto a 37-bit
+chain in the same runs as the lines, a register before the last unit of each
+western run, and the gather register beside the line pipeline register. It
+then loads ``cpl_*`` and ``finish_*`` at the same edge, so the scheduler
+learns of it at the moment that the completion is offered on ``cpl_*``.
+``cpl_id``, ``cpl_stream`` and ``cpl_status`` take the record's segment,
+stream and status, and ``finish_decoder`` the link's index. The notice
+register takes no part in the arbitration: it loads ``cpl_*`` at any edge at
+which the register is free and no link completion loads it.
 
 The writer holds one notice at a time. ``notice_ready`` is a register that is
 high while the notice register is empty and the writer is out of reset, so a
@@ -472,31 +510,34 @@ in the writer is dropped.
 Timing
 ~~~~~~
 
-Latency with every ready high and no other traffic, measured in the unit
-testbench:
+Latency with every ready high and no other traffic, counted from the RTL's
+stages (the grant and pipeline stages add two cycles to each line; a link
+completion takes four cycles along the chain, one more for its request's
+register beside the arbiter, and one more for the acceptance and pop
+registers in each unit):
 
 ===========================================================  =======================  ======
 From (sampled high at an edge)                               To (first sampled high)  Cycles
 ===========================================================  =======================  ======
-last beat of a line on ``beat_valid``                        ``tbuf_valid``           3
-last beat of a line on ``beat_valid``                        its first credit on      4
+last beat of a line on ``beat_valid``                        ``tbuf_valid``           5
+last beat of a line on ``beat_valid``                        its first credit on      6
                                                              ``beat_credit``
-last line of a segment accepted on ``tbuf_*``                ``cpl_valid`` and        4
+last line of a segment accepted on ``tbuf_*``                ``cpl_valid`` and        10
                                                              ``finish_valid``
-completion on ``beat_valid`` with no line ahead of it        ``cpl_valid``            4
-``cpl_valid`` of a partition's completion                    its credit on            1
+completion on ``beat_valid`` with no line ahead of it        ``cpl_valid``            8
+``cpl_valid`` of a partition's completion                    its credit on            2
                                                              ``beat_credit``
 ``notice_valid`` with ``notice_ready``                       ``cpl_valid``            2
 ===========================================================  =======================  ======
 
 A decoder that sends one beat every two cycles must have each credit back
 within 16 cycles of spending it. For the first beat of a line the writer uses
-10 of these cycles: 6 while the other three beats arrive and 4 from the last
+12 of these cycles: 6 while the other three beats arrive and 6 from the last
 beat to the first credit. The partition uses 4 more, from its ``beat_credit``
 input register through its credit count and output stage to its
-``beat_valid`` port register. The top's pipeline registers on the beat path
-and the credit path may therefore add at most 2 cycles together, or the
-decoder waits for credits whenever it sends a beat every two cycles.
+``beat_valid`` port register. The loop has no cycle to spare: a register on
+the beat path or the credit path at the top, or a line that waits at the
+arbiter, makes a decoder that sends a beat every two cycles wait for credits.
 
 Under long back-pressure on ``tbuf_ready`` or ``cpl_ready`` the slots and
 queues fill, the credits stop, and the partitions stall. Nothing is dropped,

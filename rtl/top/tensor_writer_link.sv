@@ -18,8 +18,9 @@ module tensor_writer_link
     output logic         line_request,
     output logic         line_slot,
     input  logic         line_selected,
+    input  logic         line_piped,
     input  logic [1:0]   line_select,
-    input  logic         line_pop,
+    input  logic         line_push,
     input  logic         line_accepted,
     input  logic [511:0] chain_data_in,
     input  logic [19:0]  chain_addr_in,
@@ -38,12 +39,6 @@ module tensor_writer_link
     // each is released only after its completion has left this queue.
     localparam int COMPLETION_DEPTH = 4;
 
-    logic         in_valid;
-    logic         in_line_end;
-    logic         in_kind;
-    logic [19:0]  in_addr;
-    logic [127:0] in_data;
-
     logic             coefficient_write;
     logic             completion_eligible;
     logic             completion_write;
@@ -53,7 +48,11 @@ module tensor_writer_link
     logic [SLOTS-1:0] slot_full;
     logic [SLOTS-1:0] slot_ready;
     logic             head_slot;
-    logic [1:0]       lines_outstanding;
+    logic [1:0]       lines_taken;
+    logic [2:0]       lines_outstanding;
+    logic             accepted;
+    logic             popped;
+    logic             line_pop;
 
     logic [511:0] slot_data [SLOTS];
     logic [19:0]  slot_addr [SLOTS];
@@ -65,32 +64,32 @@ module tensor_writer_link
     logic [1:0]  completion_read_ptr;
     logic [3:0]  completion_count;
     logic [36:0] completion_store [COMPLETION_DEPTH];
-    logic [1:0]  lines_ahead [COMPLETION_DEPTH];
+    logic [2:0]  lines_ahead [COMPLETION_DEPTH];
 
-    // Input register
-    // in_line_end marks the last beat of a line one stage early, which keeps the
-    // beat decode off the path into the line arbiter.
+    // Acceptances, completion pops and freed slots from the output side
+    // Acceptances and pops come from registers under the tensor pins, so each
+    // unit takes them into a register of its own before its counts use them.
+    // A slot is freed at the edge after its line leaves the pipeline stage,
+    // which line_push marks while the unit's line is in that stage.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            in_valid <= 1'b0;
-            in_line_end <= 1'b0;
+            accepted <= 1'b0;
+            popped <= 1'b0;
+            line_pop <= 1'b0;
         end else begin
-            in_valid <= beat_valid;
-            in_line_end <= beat_valid
-                && (beat_kind == BEAT_COEFFICIENTS)
-                && ((write_beat + 2'(coefficient_write)) == 2'(LINE_BEATS - 1));
+            accepted <= line_accepted;
+            popped <= completion_pop;
+            line_pop <= line_push && line_piped;
         end
     end
 
-    always_ff @(posedge clk) begin
-        in_kind <= beat_kind;
-        in_addr <= beat_addr;
-        in_data <= beat_data;
-    end
-
-    assign coefficient_write = in_valid && (in_kind == BEAT_COEFFICIENTS);
-    assign completion_write = in_valid && (in_kind == BEAT_COMPLETION);
-    assign line_done = in_line_end;
+    // Beats from the link
+    // The slots take each beat straight from the partition's port register. A
+    // line is offered from the edge after its last beat is written, so the
+    // beat decode stays off the path into the line arbiter.
+    assign coefficient_write = beat_valid && (beat_kind == BEAT_COEFFICIENTS);
+    assign completion_write = beat_valid && (beat_kind == BEAT_COMPLETION);
+    assign line_done = coefficient_write && (write_beat == 2'(LINE_BEATS - 1));
 
     // Gather beats into two line slots
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -111,7 +110,7 @@ module tensor_writer_link
             );
 
             always_ff @(posedge beat_clk) begin
-                beat_value <= in_data;
+                beat_value <= beat_data;
             end
 
             assign slot_data[slot][128*beat +: 128] = beat_value;
@@ -121,7 +120,7 @@ module tensor_writer_link
                 logic [19:0] addr_value;
 
                 always_ff @(posedge beat_clk) begin
-                    addr_value <= in_addr;
+                    addr_value <= beat_addr;
                 end
 
                 assign slot_addr[slot] = addr_value;
@@ -136,7 +135,7 @@ module tensor_writer_link
             write_beat <= 2'd0;
             head_slot <= 1'b0;
             slot_full <= '0;
-            lines_outstanding <= 2'd0;
+            lines_outstanding <= 3'd0;
         end else begin
             if (coefficient_write) begin
                 write_beat <= write_beat + 2'd1;
@@ -149,26 +148,21 @@ module tensor_writer_link
                 head_slot <= !head_slot;
                 slot_full[head_slot] <= 1'b0;
             end
-            lines_outstanding <= lines_outstanding + 2'(line_done) - 2'(line_accepted);
+            lines_outstanding <= lines_outstanding + 3'(line_done) - 3'(accepted);
         end
     end
 
     // Offer the oldest line that is not already on its way out
-    // A line counts as ready while its last beat is being written, because the
-    // line multiplexer reads it only in the cycle after selection.
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_ready
-        assign slot_ready[slot] = slot_full[slot] || (line_done && (write_slot == 1'(slot)));
-    end
+    // A line is on its way out while it is in the selection stage, in the
+    // pipeline stage, or being freed; these are always the oldest lines, at
+    // most both slots.
+    assign slot_ready = slot_full;
+
+    assign lines_taken = 2'(line_selected) + 2'(line_piped) + 2'(line_pop);
 
     always_comb begin
-        line_slot = head_slot;
-        line_request = slot_ready[head_slot];
-        if (line_pop && line_selected) begin
-            line_request = 1'b0;
-        end else if (line_pop || line_selected) begin
-            line_slot = !head_slot;
-            line_request = slot_ready[!head_slot];
-        end
+        line_slot = head_slot ^ (lines_taken == 2'd1);
+        line_request = (lines_taken < 2'(SLOTS)) && slot_ready[line_slot];
     end
 
     // Add the selected line to the chain toward the tensor port
@@ -186,7 +180,7 @@ module tensor_writer_link
         logic        entry_clk;
         logic        entry_write;
         logic [36:0] record;
-        logic [1:0]  ahead;
+        logic [2:0]  ahead;
 
         assign entry_write = completion_write && (completion_write_ptr == 2'(entry));
 
@@ -198,17 +192,17 @@ module tensor_writer_link
         );
 
         always_ff @(posedge entry_clk) begin
-            record <= in_data[36:0];
+            record <= beat_data[36:0];
         end
 
         // Count down the lines that must leave before this completion
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                ahead <= 2'd0;
+                ahead <= 3'd0;
             end else if (entry_write) begin
-                ahead <= lines_outstanding - 2'(line_accepted);
-            end else if (line_accepted && (ahead != 2'd0)) begin
-                ahead <= ahead - 2'd1;
+                ahead <= lines_outstanding - 3'(accepted);
+            end else if (accepted && (ahead != 3'd0)) begin
+                ahead <= ahead - 3'd1;
             end
         end
 
@@ -225,22 +219,22 @@ module tensor_writer_link
             if (completion_write) begin
                 completion_write_ptr <= completion_write_ptr + 2'd1;
             end
-            if (completion_pop) begin
+            if (popped) begin
                 completion_read_ptr <= completion_read_ptr + 2'd1;
             end
-            completion_count <= completion_count + 4'(completion_write) - 4'(completion_pop);
+            completion_count <= completion_count + 4'(completion_write) - 4'(popped);
         end
     end
 
     // Register the request, and drop it while the head is being taken
     assign completion_eligible = (completion_count != 4'd0)
-        && (lines_ahead[completion_read_ptr] == 2'd0);
+        && (lines_ahead[completion_read_ptr] == 3'd0);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             completion_request <= 1'b0;
         end else begin
-            completion_request <= completion_eligible && !completion_pop;
+            completion_request <= completion_eligible && !popped;
         end
     end
 
@@ -249,7 +243,7 @@ module tensor_writer_link
     // Return credits one a cycle, eight after reset
     assign credit_total = credit_count
         + (line_pop ? 4'(LINE_BEATS) : 4'd0)
-        + 4'(completion_pop);
+        + 4'(popped);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -264,19 +258,20 @@ module tensor_writer_link
     // Link rules
     // Checks start eight cycles after reset ends, because before its reset arrives
     // through the reset pipeline a register can hold any value.
-    line_end_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        $past(rst_n, 8) === 1'b1 |-> (line_done == (coefficient_write && (write_beat == 2'(LINE_BEATS - 1)))));
     beat_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 8) === 1'b1 && (coefficient_write) |-> !slot_full[write_slot]);
     line_address_steady: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        $past(rst_n, 8) === 1'b1 && ((coefficient_write && (write_beat != 2'd0))) |-> (in_addr == slot_addr[write_slot]));
+        $past(rst_n, 8) === 1'b1 && ((coefficient_write && (write_beat != 2'd0))) |-> (beat_addr == slot_addr[write_slot]));
     completion_on_line_boundary: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 8) === 1'b1 && (completion_write) |-> (write_beat == 2'd0));
     completion_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 8) === 1'b1 && (completion_write) |-> (completion_count < 4'(COMPLETION_DEPTH)));
     credits_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 8) === 1'b1 |-> (credit_count <= 4'(BEAT_CREDITS)));
+    // Two lines in the slots and two in the output register and its skid register
     lines_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        $past(rst_n, 8) === 1'b1 && ((line_done && !line_accepted)) |-> (lines_outstanding != 2'd3));
+        $past(rst_n, 8) === 1'b1 |-> (lines_outstanding <= 3'd4));
+    lines_taken_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        $past(rst_n, 8) === 1'b1 |-> (lines_taken <= 2'(SLOTS)));
 
 endmodule
