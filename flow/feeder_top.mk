@@ -33,6 +33,7 @@ top_input_15_final := $(TOP_BUILD)/14_eco.odb $(TOP_PART_VIEWS) $(TOP_PART_CLOCK
 # Scripts that a stage sources beside its own, settings and the common ones
 TOP_STAGE_TCL := flow/$(TOP)/stage.tcl
 TOP_CLOCK_TCL := $(TOP_STAGE_TCL) flow/$(TOP)/clock.tcl flow/$(PART)/clock.tcl
+top_sources_6_stitch := $(TOP_STAGE_TCL)
 top_sources_8_cts := $(TOP_CLOCK_TCL) flow/$(TOP)/scan_order.tcl
 top_sources_9_repair := $(TOP_STAGE_TCL)
 top_sources_10_hold := $(TOP_STAGE_TCL)

@@ -19,6 +19,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 
 # Legalize and join the supply pins of the new cells
+join_groups
 detailed_placement
 check_placement
 global_connect

@@ -55,6 +55,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 {*}$layout_repair_few_cells
 }
+join_groups
 detailed_placement
 
 # Take the wires off every net of a new, moved or resized cell, and off every net with a violation

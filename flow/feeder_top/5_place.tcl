@@ -31,13 +31,15 @@ foreach inst [$block getInsts] {
 }
 
 # Fence the tensor and completion port registers under their pins
-# The fence takes the band's upper ten rows below the middle line.
-set fence_floor [expr {$middle_y - 11 * $row_dbu}]
+# The fence takes the band's upper sixteen rows below the middle line, for the
+# output registers and the skid register of the tensor port, and the finish
+# and notice registers, which the completion register serves.
+set fence_floor [expr {$middle_y - 16 * $row_dbu}]
 set region [odb::dbRegion_create $block tensor_ports]
 odb::dbBox_create $region $notch_x $fence_floor [$core xMax] $middle_y
 set group [odb::dbGroup_create $region tensor_ports]
 foreach inst [$block getInsts] {
-    if {[regexp {^u_writer\.(tbuf|cpl)_} [string map {\\ {}} [$inst getName]]]} {
+    if {[regexp {^u_writer\.(tbuf|cpl|skid|finish|held|notice)_} [string map {\\ {}} [$inst getName]]]} {
         $group addInst $inst
     }
 }
@@ -64,6 +66,108 @@ foreach partition $partitions {
     }
     puts "floorplan: link $decoder fenced with [llength [$group getInsts]] registers"
 }
+
+# Fence each gather unit beside its partition
+# The units are kept out of the channel between columns 3 and 4, whose mouth
+# at the notch carries the chain into the band. The bottom row's western
+# units stand west of their partitions at the far end from the middle line, so
+# that the scheduler keeps the west strip and the first channel around the
+# middle line, and the chain's pipeline register can stand against the middle
+# line in the channel between columns 2 and 3, where the western runs meet.
+# The top row's units stand in the north margin
+# above their partitions, beside their link stages, as the middle channel
+# can't hold them. The two eastern units stand east of their partitions,
+# against the middle line, below the band. A channel fence holds about
+# 1,150 um2, twice a unit's cells; a margin fence spans its partition.
+set unit_places {
+    0 {west far} 1 {west far} 2 {west far}
+    5 {north} 6 {north} 7 {north}
+    3 {east near} 4 {east near}
+}
+set unit_area 1150.0
+set core_x0 [$core xMin]
+set core_x1 [$core xMax]
+foreach partition $partitions {
+    lassign $partition decoder box
+    lassign [dict get $unit_places $decoder] side span
+    # Find the channel's edges: the neighbouring partition's halo, or the core's edge
+    if {$side eq "north"} {
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+    } elseif {$side eq "west"} {
+        set x1 [expr {[$box xMin] - $halo_x}]
+        set x0 $core_x0
+        foreach other $partitions {
+            set other_box [lindex $other 1]
+            if {[$other_box yMin] == [$box yMin] && [$other_box xMax] <= [$box xMin]} {
+                set x0 [expr {max($x0, [$other_box xMax] + $halo_x)}]
+            }
+        }
+    } else {
+        set x0 [expr {[$box xMax] + $halo_x}]
+        set x1 $core_x1
+        foreach other $partitions {
+            set other_box [lindex $other 1]
+            if {[$other_box yMin] == [$box yMin] && [$other_box xMin] >= [$box xMax]} {
+                set x1 [expr {min($x1, [$other_box xMin] - $halo_x)}]
+            }
+        }
+    }
+    set rows [expr {int(ceil($unit_area * $dbu * $dbu / ($x1 - $x0) / $row_dbu))}]
+    set depth [expr {$rows * $row_dbu}]
+    # The port edge faces the middle line: north in the bottom row, south in the top row
+    set bottom_row [expr {[$box yMax] <= $middle_y}]
+    if {$side eq "north"} {
+        set y0 [expr {[$box yMax] + $halo_y + 12 * $row_dbu}]
+        set y1 [expr {[$core yMax] - ([$core yMax] - $y0) % $row_dbu}]
+        set depth [expr {$y1 - $y0}]
+    } elseif {$bottom_row == ($span eq "near")} {
+        set y1 [expr {[$box yMax] - $halo_y}]
+        set y0 [expr {$y1 - $depth}]
+    } else {
+        set y0 [expr {[$box yMin] + $halo_y}]
+        set y1 [expr {$y0 + $depth}]
+    }
+    set region [odb::dbRegion_create $block unit$decoder]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region unit$decoder]
+    foreach inst [$block getInsts] {
+        if {[string match "u_writer.g_link\\\[$decoder\\\].u_link/*" [string map {\\ {}} [$inst getName]]]} {
+            $group addInst $inst
+        }
+    }
+    puts [format "floorplan: gather unit %d fenced with %d cells in %.1f x %.1f um at (%.1f, %.1f)" \
+        $decoder [llength [$group getInsts]] [expr {double($x1 - $x0) / $dbu}] [expr {double($depth) / $dbu}] \
+        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+}
+
+# Fence the chain's pipeline register where the two western runs meet
+# Left free, the placement puts it in the channel between columns 3 and 4,
+# halfway to the eastern run, which crowds the notch's mouth again. Fenced in
+# the middle channel, its 532 outputs all left the fence eastward along the
+# channel and crowded it there. The fence takes the channel between columns
+# 2 and 3 against the middle line, above gather unit 2, so that the outputs
+# can run east over the partitions on M6, below the middle channel.
+set unit2 [[$block findRegion unit2] getBoundaries]
+set x0 [[lindex $unit2 0] xMin]
+set x1 [[lindex $unit2 0] xMax]
+set y0 [[lindex $unit2 0] yMax]
+foreach partition $partitions {
+    if {[lindex $partition 0] == 2} {
+        set y1 [expr {[[lindex $partition 1] yMax] - $halo_y}]
+    }
+}
+set region [odb::dbRegion_create $block chain_pipe]
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region chain_pipe]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_writer\.(pipe_data|pipe_addr|gathered_record)} [string map {\\ {}} [$inst getName]]]} {
+        $group addInst $inst
+    }
+}
+puts [format "floorplan: %d pipeline registers fenced in %.1f x %.1f um at (%.1f, %.1f)" \
+    [llength [$group getInsts]] [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
 
 # Place for timing and routes
 # The top logic needs about half of the rows in the channels and strips, so a

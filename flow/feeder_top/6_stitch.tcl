@@ -3,6 +3,7 @@
 source flow/feeder_top/settings.tcl
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/feeder_top/stage.tcl
 read_liberty $partition_lib
 open_stage $build_dir/5_place.odb
 set_dont_use $dont_use_cells
@@ -87,6 +88,7 @@ estimate_parasitics -placement
 repair_design {*}$layout_repair_case_ports
 
 # Legalize the placement
+join_groups
 detailed_placement
 
 # Repair setup with ideal clocks
@@ -94,6 +96,7 @@ detailed_placement
 # spread thin along the channels, so the placed timing needs repair here.
 estimate_parasitics -placement
 repair_timing -setup
+join_groups
 detailed_placement
 check_placement
 

@@ -23,6 +23,7 @@ layout_setup_effort 20
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalize and join the supply pins of the new cells
+join_groups
 detailed_placement
 check_placement
 global_connect

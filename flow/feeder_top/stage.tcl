@@ -28,3 +28,49 @@ proc report_corners {label corners} {
             hold wns [format %.1f [worst_slack -min -scene $corner]] ps"
     }
 }
+
+# Keep each new buffer that stands in a gather unit's fence inside it
+# Repair and hold buffers join no group, so legalizing would push every
+# buffer that the repairs put in a unit's fence out of it. A movable buffer
+# or delay cell outside every group joins a unit's group when it stands
+# within 2 um of that unit's fence and every fenced cell on its nets belongs
+# to that unit. A buffer elsewhere is left where the repair put it, since
+# moving it into a fence would stretch the wires to its other cells.
+proc join_groups {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {2 * $dbu}]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed]
+                || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set group [[$other getInst] getGroup]
+                if {$group ne "NULL" && [lsearch -exact $groups $group] < 0} {
+                    lappend groups $group
+                }
+            }
+        }
+        if {[llength $groups] != 1 || ![string match unit* [[lindex $groups 0] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach box [[[lindex $groups 0] getRegion] getBoundaries] {
+            if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+                    && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+                [lindex $groups 0] addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "floorplan: $joined buffers joined the fences of the units they serve"
+}
