@@ -106,17 +106,18 @@ and each partition's link staging fenced along its north edge, which for the
 bottom row is the port edge and for the top row the north margin, since the
 middle channel can't hold the top row's links as well at 60% density. Each
 of the writer's gather units is fenced beside its own partition: the bottom
-row's units of columns 1 to 3 west of their partitions, at the far end from
+row's units of columns 1 and 2 west of their partitions at the far end from
 the middle line, so that the scheduler keeps the west strip and the first
-channel around the middle line; the top row's units in the north margin
+channel around the middle line, and the unit of column 3 west of its
+partition against the middle line; the top row's units in the north margin
 above their partitions, beside their link stages; and the units of columns 4
 and 5 east of their partitions, against the middle line below the band. The
-chain's pipeline register is fenced against the middle line in the channel
-between columns 2 and 3, where the two western runs meet, so that its
-outputs can run east over the partitions. The channel between columns 3 and
-4, whose mouth at the notch carries the chain into the band, holds no fence.
-Left free, the units gathered toward that mouth, where three routes did not
-close (run route-top-scan-order).
+chain's pipeline register is fenced at the far end of the channel between
+columns 3 and 4, well below the notch's mouth, so that the western runs come
+in from the west and over the partitions of column 3, and its outputs leave
+east, without sharing a channel or a partition edge. Left free, the units
+gathered toward the mouth, where three routes did not close (run
+route-top-scan-order).
 The top routes signals up to M7 and crosses the partitions on M6 and M7. M8
 and M9 carry the top's power mesh.
 

@@ -70,17 +70,17 @@ foreach partition $partitions {
 # Fence each gather unit beside its partition
 # The units are kept out of the channel between columns 3 and 4, whose mouth
 # at the notch carries the chain into the band. The bottom row's western
-# units stand west of their partitions at the far end from the middle line, so
-# that the scheduler keeps the west strip and the first channel around the
-# middle line, and the chain's pipeline register can stand against the middle
-# line in the channel between columns 2 and 3, where the western runs meet.
+# units stand west of their partitions, the first two at the far end from the
+# middle line, so that the scheduler keeps the west strip and the first
+# channel around the middle line, and the third against it, with the chain's
+# pipeline register below it at the far end.
 # The top row's units stand in the north margin
 # above their partitions, beside their link stages, as the middle channel
 # can't hold them. The two eastern units stand east of their partitions,
 # against the middle line, below the band. A channel fence holds about
 # 1,150 um2, twice a unit's cells; a margin fence spans its partition.
 set unit_places {
-    0 {west far} 1 {west far} 2 {west far}
+    0 {west far} 1 {west far} 2 {west near}
     5 {north} 6 {north} 7 {north}
     3 {east near} 4 {east near}
 }
@@ -145,18 +145,26 @@ foreach partition $partitions {
 # Left free, the placement puts it in the channel between columns 3 and 4,
 # halfway to the eastern run, which crowds the notch's mouth again. Fenced in
 # the middle channel, its 532 outputs all left the fence eastward along the
-# channel and crowded it there. The fence takes the channel between columns
-# 2 and 3 against the middle line, above gather unit 2, so that the outputs
-# can run east over the partitions on M6, below the middle channel.
-set unit2 [[$block findRegion unit2] getBoundaries]
-set x0 [[lindex $unit2 0] xMin]
-set x1 [[lindex $unit2 0] xMax]
-set y0 [[lindex $unit2 0] yMax]
+# channel and crowded it there. Fenced against the middle line in the channel
+# between columns 2 and 3, the top run's 532 wires came down that channel to
+# it and the router stopped at 21,000 markers around the crossing; fenced at
+# that channel's far end, the top run's wires and the outputs crossed the
+# same partition edge on M6, and global routing left 3,278 gcell edges short
+# there. The fence takes the far end of the channel between columns 3 and 4,
+# well below the notch's mouth: the bottom run comes in from the west, the
+# top run from the north over the partitions of column 3 on M7, and the
+# outputs leave east toward gather unit 3.
 foreach partition $partitions {
-    if {[lindex $partition 0] == 2} {
-        set y1 [expr {[[lindex $partition 1] yMax] - $halo_y}]
+    lassign $partition decoder box
+    if {$decoder == 2} {
+        set x0 [expr {[$box xMax] + $halo_x}]
+        set y0 [expr {[$box yMin] + $halo_y}]
+    }
+    if {$decoder == 3} {
+        set x1 [expr {[$box xMin] - $halo_x}]
     }
 }
+set y1 [expr {$y0 + 408 * $row_dbu}]
 set region [odb::dbRegion_create $block chain_pipe]
 odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region chain_pipe]
