@@ -1,5 +1,7 @@
 include = "signoff/feeder_top.limits.toml"
 design = "design.json"
+# The top is about 160,000 cells flat, and its DRC alone takes two to three hours
+patience = 4
 
 [[mode]]
 name = "func"
