@@ -197,3 +197,47 @@ macros included.
      - 20,379 opens and 99 shorts in sign-off's LVS
      - 13,337 cells (hold shift stage)
      - 85.3% of the L
+   * - signoff-top-whole
+     - 2026-12-23
+     - feeder_top
+     - whole sign-off run of route-top-scan-order's layout, SIGNOFF FAIL
+     - n/a (extraction of open nets stops the timer)
+     - n/a
+     - n/a
+     - n/a
+     - 20,379 opens in LVS; DRC 2,337 M6.W.2 and 328 V7.M7.EN.1 among 2,676 judged markers
+     - 13,337 cells (hold shift stage)
+     - 85.3% of the L
+   * - route-top-pipeline-crossing
+     - 2026-12-23
+     - feeder_top
+     - detailed route stopped (pipelined writer, register against the middle line in channel 2-3)
+     - +48.1 placed
+     - 0 placed
+     - +2.6 placed
+     - 183 gcell edges
+     - about 21,000 router markers after five iterations
+     - n/a
+     - n/a
+   * - route-top-pipeline-foot
+     - 2026-12-23
+     - feeder_top
+     - detailed route stopped (register at the far end of channel 2-3)
+     - +42.3 placed
+     - 0 placed
+     - n/a
+     - 3,278 gcell edges
+     - 49,976 router markers after four iterations
+     - n/a
+     - n/a
+   * - route-top-pipeline
+     - 2026-12-23
+     - feeder_top
+     - detailed route, not closed (register at the far end of channel 3-4)
+     - -35.7 placed, -353.1 at global route
+     - -109 placed
+     - -80.2 at FF on global routes
+     - 332 gcell edges
+     - 6,218 router markers, 5,846 of them at the foot of unit 2's fence
+     - n/a
+     - n/a
