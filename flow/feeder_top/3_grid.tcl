@@ -42,9 +42,12 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 
 # Lay the mesh on M8 and M9
 # Pairs of 1.6 um straps repeat every 10.8 um. The M8 offset puts one pair in
 # the band under the notch, because the band's short M5 straps have no other
-# way up once the notch blocks every layer above it.
+# way up once the notch blocks every layer above it. The pair stands 5.2 um
+# above the bottom row's pin edge and 2.6 um below the top row's: with a
+# strap 0.4 um from each pin edge, the M5 to M8 stacks stood in front of the
+# partitions' beat pins, and the router left its last markers there.
 set mesh_pitch 10.8
-set band_pair [expr {$band_y + 0.4 + 0.8}]
+set band_pair [expr {$band_y + 5.2 + 0.8}]
 set mesh_offset [expr {fmod($band_pair - $core_y, $mesh_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset $mesh_offset \
     -starts_with POWER
@@ -53,17 +56,20 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch $mesh_pitch -o
 
 # Join the layers
 # The cut pitches keep the V6 and V8 arrays at their spacing rules, which the
-# default arrays break above M6.
+# default arrays break above M6. An M5 to M8 stack of the full 1.6 um strap
+# width leaves M6 pads 1.536 um tall, over the 640 nm that M6 may span across
+# its direction, and V7 rows that the M7 pad does not enclose; eight rows of
+# cuts make the pads 600 nm tall, with the V6 and V7 rows in line.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M5 straps to the M8 mesh by via stacks
 lassign $macro_halo halo_x halo_y
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition \
     -halo [list $halo_x $halo_y $halo_x $halo_y]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 

@@ -70,17 +70,19 @@ foreach partition $partitions {
 # Fence each gather unit beside its partition
 # The units are kept out of the channel between columns 3 and 4, whose mouth
 # at the notch carries the chain into the band. The bottom row's western
-# units stand west of their partitions, the first two at the far end from the
-# middle line, so that the scheduler keeps the west strip and the first
-# channel around the middle line, and the third against it, with the chain's
-# pipeline register below it at the far end.
+# units stand west of their partitions at the far end from the middle line,
+# so that the scheduler keeps the west strip and the first channels around
+# the middle line, and the bottom run passes straight along the bottom of the
+# die to the chain's pipeline register. With the third unit against the
+# middle line, the run came up its channel to it and went down again to the
+# register, and the router left 5,846 of its 6,218 markers there.
 # The top row's units stand in the north margin
 # above their partitions, beside their link stages, as the middle channel
 # can't hold them. The two eastern units stand east of their partitions,
 # against the middle line, below the band. A channel fence holds about
 # 1,150 um2, twice a unit's cells; a margin fence spans its partition.
 set unit_places {
-    0 {west far} 1 {west far} 2 {west near}
+    0 {west far} 1 {west far} 2 {west far}
     5 {north} 6 {north} 7 {north}
     3 {east near} 4 {east near}
 }
