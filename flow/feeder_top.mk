@@ -40,7 +40,7 @@ top_sources_10_hold := $(TOP_STAGE_TCL)
 top_sources_11_hold_shift := $(TOP_STAGE_TCL)
 top_sources_12_route_global := $(TOP_STAGE_TCL)
 top_sources_13_route_detail := $(TOP_STAGE_TCL)
-top_sources_14_eco := $(TOP_STAGE_TCL)
+top_sources_14_eco := $(TOP_STAGE_TCL) tools/layout_eco.tcl
 top_sources_15_final := $(TOP_CLOCK_TCL)
 
 TOP_STAGES := 1_floorplan 2_pins 3_grid 4_scan 5_place 6_stitch 8_cts 9_repair 10_hold 11_hold_shift \

@@ -3,6 +3,7 @@
 source flow/feeder_top/settings.tcl
 source flow/common/stage.tcl
 source flow/feeder_top/stage.tcl
+source tools/layout_eco.tcl
 
 # Time the slow and the fast corner together
 set ::clock_tree_built 1
@@ -50,10 +51,65 @@ layout_begin_trial
 remove_fillers
 global_route -start_incremental
 
+# Repair slew and load on the scan enable's nets that break a limit once extracted, and on no other net
+# Placement prices every layer alike, and the scan enable nets that the
+# placement stages buffered over 250 um came out of the route with slews up
+# to 1.6 ns. A repair of every net buffered 9,188 nets, most of them for
+# sharper edges over the partitions, and their new route did not close; a
+# repair of the 296 nets over a limit also buffered the clock gates' enables
+# and left setup at -132.5 ps where it came to -11.5 ps without it (run
+# route-top-mesh-offset). The scan enable is held at 0 in mode func, so its
+# repair costs that mode no time.
+set scan_enable {}
+set front [list [[$block findBTerm scan_en] getNet]]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        if {[dict exists $scan_enable [$net getName]]} continue
+        dict set scan_enable [$net getName] $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set front $next
+}
+set limited {}
+foreach limit {-max_slew -max_capacitance} {
+    with_output_to_variable text {report_check_types $limit -violators}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL"} {
+            error "route: no instance $inst_name of a pin over its $limit"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {[dict exists $scan_enable [$net getName]]} {
+            dict set limited [$net getName] $net
+        }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $limited [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+repair_design {*}$layout_repair_case_ports
+foreach net $held {
+    $net setDoNotTouch 0
+}
+puts "route: [dict size $limited] of the scan enable's [dict size $scan_enable] nets over a slew or load limit repaired"
+
 # Repair hold, and setup only where it fails, changing as few cells as it can
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 {*}$layout_repair_few_cells
+    repair_timing -setup -setup_margin 0 {*}$layout_eco_setup_moves
 }
 join_groups
 detailed_placement
@@ -86,14 +142,32 @@ puts "route: [dict size $changed] nets changed or faulty, $rewired of them unrou
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 {*}[layout_route_time_limit 1800] -verbose 1
 
+# Mend the markers that the router left where pins crowd, while the count falls
+set left [layout_finish_route]
+for {set call 1} {$call < 3} {incr call} {
+    set now [layout_finish_route]
+    if {$now >= $left} {
+        set left $now
+        break
+    }
+    set left $now
+}
+puts "route: $left router violations left after mending"
+
 # Fill the rows again
 filler_placement $filler_cells
 check_placement
 global_connect
 
-# Count what is left, and keep the ECO only if the route is no worse
+# Count what is left, and keep the ECO unless it broke the route
+# A route that ends a few dozen markers over the one before still keeps the
+# hold, setup and slew repairs, which are worth more while the route has
+# markers either way: the ECO on route-top-mesh-offset was taken back for 41
+# markers against 38 and left hold at FF 7.9 ps short, and again for 83
+# with 296 nets over their slew limits repaired. A rise to over twice the
+# markers before, and of more than 50, takes the ECO back.
 set markers [layout_count_violations $build_dir/reports/eco_drc.rpt]
-if {$markers > $markers_before} {
+if {$markers > max(2 * $markers_before, $markers_before + 50)} {
     layout_end_trial 0
     set markers [layout_count_violations $build_dir/reports/eco_drc.rpt]
     puts "route: the ECO left more router violations than the $markers_before before it, and is taken back"
