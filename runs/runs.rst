@@ -241,3 +241,58 @@ macros included.
      - 6,218 router markers, 5,846 of them at the foot of unit 2's fence
      - n/a
      - n/a
+   * - route-top-far-unit
+     - 2026-12-23
+     - feeder_top
+     - final layout (gather unit 2 at the far end of its channel, grid stacks of eight cut rows)
+     - -213.5 at global route, -119.4 final
+     - -10,839 final
+     - +8.0 at FF final
+     - 1 gcell edge
+     - 118 router markers after the detailed route, 86 after the ECO
+     - n/a
+     - n/a
+   * - route-top-mesh-offset
+     - 2026-12-23
+     - feeder_top
+     - final layout and GDS (the band's M8 pair off the pin edges), layout of signoff-top-routed
+     - -257.0 at global route, -16.3 final
+     - -79.5 final
+     - +0.7 at FF final
+     - 5 gcell edges
+     - 38 router markers after the detailed route, 50 after the ECO
+     - 14,568 of top cells (final)
+     - 85.6% of the L
+   * - route-top-short-wires
+     - 2026-12-23
+     - feeder_top
+     - detailed route stopped (wires of at most 80 um before routing; not committed)
+     - -437.2 at global route
+     - -192,969 at global route
+     - -71.5 at FF on global routes
+     - 62 gcell edges
+     - 1,820 router markers after ten iterations
+     - n/a
+     - n/a
+   * - signoff-top-routed
+     - 2026-12-23
+     - feeder_top
+     - whole sign-off run of route-top-mesh-offset's layout, SIGNOFF FAIL, recorded
+     - -4.1 (3 ends)
+     - -10
+     - -2.7 at FF (3 ends)
+     - n/a
+     - DRC none judged; 51 routing markers; 46 shorts in LVS
+     - 14,568 of top cells
+     - 85.6% of the L
+   * - signoff-part-current
+     - 2026-12-23
+     - decode_part
+     - whole sign-off run of the frozen partition on the current RTL, SIGNOFF PASS, recorded
+     - +173.6
+     - 0
+     - +10.3 at FF
+     - n/a
+     - none judged
+     - 19,461 (die)
+     - 51.8%
