@@ -106,10 +106,12 @@ and each partition's link staging fenced along its north edge, which for the
 bottom row is the port edge and for the top row the north margin, since the
 middle channel can't hold the top row's links as well at 60% density. Each
 of the writer's gather units is fenced beside its own partition: the bottom
-row's units of columns 1 and 2 west of their partitions at the far end from
+row's units of columns 1 to 3 west of their partitions at the far end from
 the middle line, so that the scheduler keeps the west strip and the first
-channel around the middle line, and the unit of column 3 west of its
-partition against the middle line; the top row's units in the north margin
+channels around the middle line and the chain's bottom run passes straight
+along the bottom of the die (with the unit of column 3 against the middle
+line the router left 5,846 markers where that run turned, run
+route-top-pipeline); the top row's units in the north margin
 above their partitions, beside their link stages; and the units of columns 4
 and 5 east of their partitions, against the middle line below the band. The
 chain's pipeline register is fenced at the far end of the channel between
@@ -119,7 +121,11 @@ east, without sharing a channel or a partition edge. Left free, the units
 gathered toward the mouth, where three routes did not close (run
 route-top-scan-order).
 The top routes signals up to M7 and crosses the partitions on M6 and M7. M8
-and M9 carry the top's power mesh.
+and M9 carry the top's power mesh. The M5 straps of the channels reach M8
+through stacks of eight cut rows, whose M6 pads are 600 nm tall (M6 may span
+at most 640 nm across its direction), and the band's pair of M8 straps stands
+5.2 um above the bottom row's pin edge, clear of the partitions' pins (run
+route-top-mesh-offset).
 
 The box follows from the partition: five columns of 114.0 um, four channels
 of 11.7 um, two strips of 13.8 um and edge margins of 4.3 um come to

@@ -9,8 +9,8 @@ ASAP7 at 900 MHz as eight hardened `decode_part` partitions, each with seven
 SRAM macros, and the `feeder_top` logic that schedules segments to them and
 gathers their output.
 
-![Routed top, not clean: eight partitions around the middle channel, the notch
-at the northeast (run route-top-pipeline)](runs/feeder_top.png)
+![Routed top: eight partitions around the middle channel, the notch at the
+northeast (run route-top-mesh-offset)](runs/feeder_top.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the ports and
 protocols (doc/interface.rst), the partition and top units
@@ -19,40 +19,45 @@ and verification (doc/verification.rst). Runs are recorded in runs/.
 
 ## Status
 
-The figures below come from commit `e14ef76` and the runs named beside them
+The figures below come from commit `cbe8045` and the runs named beside them
 (records in runs/), unless a row names another run. The design is not signed
 off. The RTL is frozen (doc/plan.rst, section RTL freeze); the tensor writer
 changed once after the freeze, for the top's route (design review DR-33 and
 DR-34). The partition `decode_part` passes its whole sign-off run (SIGNOFF
-PASS, run signoff-part-frozen), with its own utilization check open. The top
-`feeder_top` went through every stage to GDS and through a whole sign-off
-run with a verdict, SIGNOFF FAIL, on the layout of the third route (run
-signoff-top-whole), whose detailed route left 20,379 opens. With the
-pipelined tensor writer and each gather unit fenced beside its partition,
-the top's detailed route ends at 6,218 router markers (30,344 before), 5,846
-of them in one hot spot at the foot of one unit's fence (run
-route-top-pipeline); it does not close yet, and no sign-off run has been made
-on that layout.
+PASS, run signoff-part-frozen, made again on the current RTL as
+signoff-part-current), with its own utilization check open. The top
+`feeder_top` goes through every stage to GDS. Its detailed route now ends
+at 50 router markers, all at two groups of partition beat pins, with no
+opens (run route-top-mesh-offset; 6,218 markers before), and its whole
+sign-off run on that layout (signoff-top-routed, recorded in
+runs/signoff.csv) gives SIGNOFF FAIL. Its DRC, extraction, power, constraint and exception
+checks pass (some of them failed only on stale pending rows, now removed);
+open are the route's 51 markers and LVS's 46 shorts at those pins, setup at
+SS by 4.1 ps and hold at FF by 2.7 ps (3 ends each), slew at 508 pins, clock
+slew at TT in one unit, and static IR drop; the check of the levels failed
+because the partition's report predated the tensor writer's change, and the
+partition's whole run was made again on the current RTL (run
+signoff-part-current).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, mode `func` | 1.111 ns at SS and FF | partition routed +173.5 ps setup, +10.3 ps hold (SS to FF, extracted); top, flat on the route with opens: -36.5 ps setup at SS, -62.1 ps hold at FF | signoff-part-frozen, signoff-top-first (make flat-timing) |
+| clock, mode `func` | 1.111 ns at SS and FF | partition routed +173.5 ps setup, +10.3 ps hold (SS to FF, extracted); top -4.1 ps setup at SS (3 ends), -2.7 ps hold at FF (3 ends); flat across both levels -5.2 ps setup at SS, -3.8 ps hold at FF | signoff-part-frozen, signoff-top-routed (flat: make flat-timing) |
 | throughput | at least 475 symbols per kcycle per decoder | 477.4 | testbench run `workload` on the RTL of `a13fa43` |
 | sparse blocks | bounded by the tensor port | 151.4 symbols per kcycle per decoder | testbench run `sparse` on the RTL of `a13fa43` |
 | context switch | at most 9 cycles | 3 cycles between resumed segments; up to 10 to a new segment (DR-25, open) | engine unit bench, design review |
 | decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 13,411 + 47,703 = 154,991 cells | signoff-part-frozen, synthesis of `a13fa43` |
 | partition utilization | 54% | 51.8% routed (open) | signoff-part-frozen |
 | partition aspect | within 1.5:1 | 114.0 x 170.6 um, 1.496:1 | signoff-part-frozen |
-| top box | 1.7 to 1.8:1, channels at most 12 um | 653.2 x 381.8 um, 1.711:1, channels 11.7 and 11.9 um | route-top-scan-order |
+| top box | 1.7 to 1.8:1, channels at most 12 um | 653.2 x 381.8 um, 1.711:1, channels 11.7 and 11.9 um; 85.6% of the L in use | route-top-mesh-offset |
 | partition insertion delay, skew | 280 ps share; 80 ps | 195.5 ps; 21.7 ps at SS | signoff-part-frozen |
 | lookup macro against loop registers | within 15 ps | 8.7 ps at SS | signoff-part-frozen |
-| insertion and skew through both levels | 595 ps; 100 ps | 523.0 ps; 184.9 ps at SS and 120.5 ps at FF among the top's registers, on the route with opens (open) | signoff-top-first (make clock-arrivals) |
-| hold buffers | under 10% (partition), 8% (top) | 2.64% in the partition; 2.39% at the top on the final layout, whose hold at FF misses by 25.3 ps without the ECO's repairs | signoff-part-frozen, route-top-pipeline |
-| SLVT share | at most 28% of cells | 6.6% of both levels' final cells | own check vt_share on signoff-top-first |
-| static IR drop | 0.5% partition, 2.5% top | 0.464% in the partition; top not measured (route with opens) | signoff-part-frozen |
+| insertion and skew through both levels | 595 ps; 100 ps | 593.4 ps; 152.1 ps at SS and 134.0 ps at FF, spread by the top's own registers (open) | signoff-top-routed (make clock-arrivals) |
+| hold buffers | under 10% (partition), 8% (top) | 2.64% in the partition; 3.70% at the top | signoff-part-frozen, own check hold_share on signoff-top-routed |
+| SLVT share | at most 28% of cells | 9.7% of both levels' final cells | own check vt_share on signoff-top-routed |
+| static IR drop | 0.5% partition, 2.5% top | 0.464% in the partition; top 9.79% on VDD and 3.90% on VSS (open) | signoff-part-frozen, signoff-top-routed |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 93% and 85% | testbench, sign-off mutants |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| scan | 8 chains a partition, 8 at the top | 72 of 72 chains shift through the final netlists of both levels | own check scan_shift on signoff-top-first |
+| scan | 8 chains a partition, 8 at the top | 72 of 72 chains shift through the final netlists of both levels | own check scan_shift on signoff-top-routed |
 
 ## Closed and open
 
@@ -62,15 +67,19 @@ testbench with twelve passing runs, constraints for both modes, synthesis of
 both levels, scan in both levels with 72 chains that shift through the final
 netlists, the partition from placement to a signed-off GDS with its LEF,
 Liberty views and hand-off constraints, and the top from placement to GDS and
-the flat GDS, with the flat timing and the clock arrival report made on it.
+the flat GDS, with a whole sign-off run, the flat timing and the clock
+arrival report made on its final layout. In the top's sign-off run the
+extraction, power, constraint and exception checks pass, and LVS finds no
+open.
 
-Open, each with its figure in signoff/pending: the top's detailed route
-(four layouts have missed; the last leaves one hot spot), and with it the
-top's DRC, LVS, extraction, timing, power and IR drop, and the flat timing and
-the skew across both levels; DRC markers on the grid's M5 to M8 via stacks in
-the channels (M6 width, V7 enclosure) found by the whole run; the top's row in
-runs/signoff.csv; the top's hold-buffer share after the ECO; the partition's
-54% utilization; the context switch of DR-25 from the third design review.
+Open, each with its figure in signoff/pending: the top's 51 router markers
+and 46 shorts at two groups of partition beat pins; the top's setup and hold
+misses of a few ps, in sign-off and in the flat timing; slews over the limit
+at 508 pins and the clock slew at TT; the top's static IR drop, which the
+mesh change of route-top-mesh-offset worsened under the tensor port
+registers and along the bottom edge; the skew across both levels (152.1 ps
+against 100 ps), spread by the top's own registers; the partition's 54%
+utilization; the context switch of DR-25 from the third design review.
 
 ## Building
 
