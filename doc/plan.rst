@@ -193,10 +193,13 @@ The partition was planned at 24,000 cells and the top at 16,000, which with
 eight partitions gives 208,000. The first synthesis gave 13,418 cells for the
 partition and 44,925 for the top, so eight decoders come nearest 208,000 at
 152,269 cells, and ``NUM_DECODERS`` stays 8. The corrected planned sizes are
-13,500 cells for the partition and 46,000 for the top. The locked sign-off
-limits state 48,000 cells for the partition and 32,000 for the top, twice the
-requirements' estimates; synthesis may hold 1.5 times those, so the top's
-count lies within them. The run record synth-first gives the counts.
+13,500 cells for the partition and 46,000 for the top. The sign-off limits
+state 27,000 cells for the partition and 92,000 for the top, twice those
+corrected sizes, and bound the outlines at their RTL-freeze values: at most
+18,700 um2 for the partition, which is 54% utilization of its 10,082 um2 of
+cells and macros as routed at the freeze, and at most 249,400 um2 for the
+top's bounding box. The frozen partition outline (19,461 um2) lies over its
+bound and is redrawn under design review DR-26. The run record synth-first gives the counts.
 
 RTL freeze
 ----------

@@ -1,7 +1,7 @@
 # Decode partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 27000
 
 [limits]
 ir_drop_pct = 0.5
@@ -27,3 +27,8 @@ macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at 54% utilization: 10,082 um2 of cells and macros as routed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 18700

@@ -1,7 +1,7 @@
 # Feeder top level: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 92000
 
 [limits]
 ir_drop_pct = 2.5
@@ -70,3 +70,8 @@ against = "mean"
 [[goal]]
 figure = "bench_symbols_per_kcycle_per_decoder"
 min = 475
+
+# Bounding box of the L at RTL freeze, which the partitions' outline and 12 um channels set
+[[goal]]
+figure = "die_area_um2"
+max = 249400
