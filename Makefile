@@ -7,10 +7,11 @@ PART_BUILD := $(BUILD_DIR)/$(PART)
 TOP_BUILD := $(BUILD_DIR)/$(TOP)
 
 # Cores and threads for every tool run
-# Layout runs repeat exactly only at a fixed thread count. The sign-off
-# command's simulations are independent runs and may take more cores.
-CPUS ?= 4-7
-THREADS ?= 4
+# Layout runs repeat exactly only at a fixed thread count, so the count is
+# pinned and only the cores it runs on may change. The sign-off command's
+# simulations are independent runs and may take more cores.
+CPUS ?= 0-7
+override THREADS := 8
 SIGNOFF_CPUS ?= 0-14
 SIGNOFF_JOBS ?= 12
 export CPUS THREADS
