@@ -15,31 +15,47 @@ as packets on the ingress.
 Top-level ports
 ---------------
 
-``N`` is ``NUM_DECODERS`` (8).
+``N`` is ``NUM_DECODERS`` (8). Every port but ``clk`` is sampled or driven at
+the rising edge of ``clk``. The reset value is what an output shows from the
+cycle after the first edge that samples ``rst_n`` low until the feeder has new
+output. An output register without a reset keeps its last value, which is
+unknown after power-up, and an input marked ignored is not read while the
+feeder is in reset.
 
-=====================  =====  ========  ===========================================
-Port                   Dir    Width     Function
-=====================  =====  ========  ===========================================
-``clk``                in     1         core clock, 1.111 ns in mission mode
-``rst_n``              in     1         synchronous reset, active low
-``s_axis_tdata``       in     128       ingress data, byte *i* on bits 8i+7 to 8i
-``s_axis_tkeep``       in     16        ingress byte enables
-``s_axis_tlast``       in     1         last beat of a packet
-``s_axis_tvalid``      in     1         ingress valid
-``s_axis_tready``      out    1         ingress ready
-``tbuf_addr``          out    20        tensor line address, in 64-byte lines
-``tbuf_data``          out    512       tensor line, coefficient *c* on bits 16c+15 to 16c
-``tbuf_valid``         out    1         tensor write valid
-``tbuf_ready``         in     1         tensor write ready
-``cpl_valid``          out    1         completion valid
-``cpl_id``             out    16        segment number from the descriptor
-``cpl_stream``         out    6         stream number from the descriptor
-``cpl_status``         out    3         completion status (table below)
-``cpl_ready``          in     1         completion ready
-``scan_en``            in     1         scan shift enable, 0 in mission mode
-``scan_in``            in     8N+8      scan chain inputs
-``scan_out``           out    8N+8      scan chain outputs
-=====================  =====  ========  ===========================================
+=====================  ===  =====  =======  ==========  ===========  ===========================================
+Port                   Dir  Width  Clock    Reset       Protocol     Function
+=====================  ===  =====  =======  ==========  ===========  ===========================================
+``clk``                in   1      none     none        clock        core clock, 1.111 ns in mode ``func`` and
+                                                                     10 ns in mode ``shift``
+``rst_n``              in   1      ``clk``  none        synchronous  reset of the whole feeder, active low
+``s_axis_tdata``       in   128    ``clk``  ignored     AXI4-Stream  ingress data, byte *i* on bits 8i+7 to 8i
+``s_axis_tkeep``       in   16     ``clk``  ignored     AXI4-Stream  ingress byte enables, read as section Ingress
+                                                                     packets gives
+``s_axis_tlast``       in   1      ``clk``  ignored     AXI4-Stream  last beat of a packet
+``s_axis_tvalid``      in   1      ``clk``  ignored     AXI4-Stream  ingress valid
+``s_axis_tready``      out  1      ``clk``  0           AXI4-Stream  ingress ready, low through the edge given in
+                                                                     section Reset
+``tbuf_addr``          out  20     ``clk``  not reset   valid/ready  tensor line address, in 64-byte lines
+``tbuf_data``          out  512    ``clk``  not reset   valid/ready  tensor line, coefficient *c* on bits 16c+15
+                                                                     to 16c
+``tbuf_valid``         out  1      ``clk``  0           valid/ready  tensor write valid
+``tbuf_ready``         in   1      ``clk``  ignored     valid/ready  tensor write ready
+``cpl_valid``          out  1      ``clk``  0           valid/ready  completion valid
+``cpl_id``             out  16     ``clk``  not reset   valid/ready  segment number from the descriptor
+``cpl_stream``         out  6      ``clk``  not reset   valid/ready  stream number from the descriptor
+``cpl_status``         out  3      ``clk``  not reset   valid/ready  completion status (section Completions)
+``cpl_ready``          in   1      ``clk``  ignored     valid/ready  completion ready
+``scan_en``            in   1      ``clk``  none        scan         scan shift enable, held at 0 in mode
+                                                                     ``func``
+``scan_in``            in   8N+8   ``clk``  none        scan         chain inputs, no effect while ``scan_en`` is 0
+``scan_out``           out  8N+8   ``clk``  not reset   scan         chain outputs, not specified while
+                                                                     ``scan_en`` is 0 (0 in the RTL)
+=====================  ===  =====  =======  ==========  ===========  ===========================================
+
+The top's own chains are on bits 7 to 0 of ``scan_in`` and ``scan_out``, and
+partition *i* uses bits 8i+15 to 8i+8. The plan, section Scan and clock gating,
+gives the chains. While ``scan_en`` is 1 in mode ``func`` the outputs are not
+specified.
 
 Every valid/ready pair follows AXI4-Stream rules. A transfer happens at an
 edge where both are high. Once valid is high, the sender holds it and the
@@ -49,11 +65,18 @@ payload steady until the transfer. The feeder never makes ``tbuf_valid`` or
 Ingress packets
 ---------------
 
-A packet is a header beat followed by zero or more payload beats; ``tlast``
-marks its last beat. Bytes of a beat are taken in lane order, lane 0 first.
-``tkeep`` must be all ones on every beat except the last payload beat of a
-data packet, where it marks lanes 0 to *k*-1 for a beat of *k* bytes.
-Multi-byte fields are little-endian. Header byte 0 gives the packet kind.
+A packet is a header beat followed by zero or more payload beats, and
+``tlast`` marks its last beat. Bytes of a beat are taken in lane order, lane 0
+first. Multi-byte fields are little-endian. Header byte 0 gives the packet
+kind.
+
+You must set ``tkeep`` to all ones on every beat except the last payload beat
+of a data packet, where it marks lanes 0 to *k*-1 for a beat of *k* bytes. The
+feeder reads ``tkeep`` on two kinds of beat only. On the last payload beat of
+a data packet it counts the set bits and takes that many bytes from lane 0 on,
+whichever lanes the bits mark. On a table payload beat any clear bit makes the
+packet illegal. Every other beat is taken whole, so a data beat that is not
+its packet's last carries 16 bytes whatever its ``tkeep`` says.
 
 ======  ===========  =====================================================
 Kind    Packet       Payload
@@ -305,11 +328,9 @@ marker other than a stuffed zero                      ``BAD_MARKER``  rest of th
 closed segment runs out before its MCU count          ``SHORT``       none
 ====================================================  ==============  ============================================
 
-Some more cases are settled as follows. ``tkeep`` is read only on a data
-packet's last beat. A table beat that is not fully kept makes its packet the
-wrong length. A table packet that is too short is completed with zero words
-before its ``NO_SEGMENT`` completion, and the extra beats of one that is too
-long are dropped. Extra beats after a descriptor are dropped without a
+Some more cases are settled as follows. A table packet that is too short is
+completed with zero words before its ``NO_SEGMENT`` completion, and the extra
+beats of one that is too long are dropped. Extra beats after a descriptor are dropped without a
 completion, and an empty data packet that is not a segment's last does
 nothing. Only a descriptor that will be queued (its tag is free and it has no
 fault) waits at a full queue, which happens only when rule 3 is broken. Every
