@@ -351,6 +351,86 @@ above. A descriptor that names a rejected tag before that tag's last data
 packet gives one ``REJECTED`` completion, and no segment is aborted. A
 rejected tag is live for the table packet rule until its last data packet.
 
+Requests that meet
+------------------
+
+This table gives the outcome wherever two requests can meet on one address or
+resource that you can see, and says where their order is free.
+
+========================================  ================================================================
+Requests                                  Outcome
+========================================  ================================================================
+data packets of two segments on one       Each packet with a payload starts with a select word naming its
+decoder                                   segment's context slot and ring line, so the bytes of the two
+                                          segments never mix. The decoder works on one segment at a time and may
+                                          switch at any MCU boundary. Each segment gives the lines, status
+                                          and completion that it would give alone. Their lines alternate
+                                          only between blocks, and the order of their completions is free.
+lines of two decoders at the tensor port  Lines are chosen round robin among the decoders that hold a whole
+                                          line, one line a cycle while ``tbuf_ready`` is high. Their order
+                                          is free. Lines of one decoder leave in the order in which it sent
+                                          them, and no line is dropped, merged or sent twice.
+two lines for one tensor address          The feeder does not compare addresses. When the ranges of two
+                                          segments overlap, both lines are written and the order of the two
+                                          writes is free.
+a completion and tensor lines             A completion follows every line that its decoder sent before it.
+                                          Its order against lines of other decoders is free.
+completions of two segments               Free. A decoder's completion goes ahead of a scheduler's one that
+                                          wants the ``cpl_*`` register in the same cycle, and an
+                                          ``ABORTED`` from the queue head goes ahead of a ``REJECTED`` or
+                                          ``NO_SEGMENT`` that waits, so the scheduler's own completions need
+                                          not follow the order of the packets that caused them.
+a segment's last data packet and a        The ingress orders them. If the data packet comes first, the
+descriptor that names its tag             segment closes normally and the descriptor finds the tag free. If
+                                          the descriptor comes first, it aborts the segment, and the
+                                          segment's later data packets are dropped up to the one with the
+                                          last bit, which frees the tag.
+an abort and the end of decoding          A segment that had decoded every MCU, or had ended with a decode
+                                          error, while it was still open ends ``ABORTED`` with every block
+                                          that it had written. A segment still being decoded is stopped at
+                                          its next symbol, or at once if its decoder is working on another
+                                          segment, and ends ``ABORTED`` after a prefix of whole blocks. The
+                                          prefix is free, from none to every block that is complete in the
+                                          data received before the abort.
+a descriptor that names a queued tag,     The dispatch goes first, and the descriptor then finds the tag
+and the dispatch of that entry in the     dispatched and aborts the segment at its decoder. No data of a
+same cycle                                queued segment can have been sent, so either way the segment ends
+                                          ``ABORTED`` without lines and the descriptor gives ``REJECTED``.
+a descriptor to be queued and a full      The descriptor waits at its header, holding the ingress, until an
+queue                                     entry leaves the queue. With rule 3 kept this never happens. A
+                                          refused descriptor never waits.
+a table packet and segments that have     While any tag is live the packet is illegal. Otherwise it waits at
+not finished                              its header, holding the ingress, as section Tables and their valid
+                                          flags gives. Each decoder takes its link words in order, so a
+                                          segment described after a legal load always decodes with the new
+                                          table.
+back-pressure on ``tbuf_ready``           Lines wait in the writer, the decoders stop for beat credits, and
+                                          each completion waits for its decoder's earlier lines. Completions
+                                          made by the scheduler still leave. Nothing is dropped. You must not
+                                          hold ``tbuf_ready`` low until a completion arrives, because that
+                                          completion may wait for the line that you hold.
+back-pressure on ``cpl_ready``            Completions wait in the writer. A decoder goes on with the
+                                          segments that it holds, but none of them is released before its
+                                          completion has been loaded into the ``cpl_*`` register, so
+                                          dispatch stops once every decoder holds four segments. The
+                                          scheduler keeps its own completions in a few registers, and once
+                                          they are full it holds the ingress at the next packet that needs
+                                          one. Nothing is dropped.
+a reset in mid-traffic, or in the middle  Section Reset. A table packet cut by a reset may have overwritten
+of a table packet                         part of its target, which is never used, because reset clears
+                                          every valid flag and every descriptor is refused until a legal
+                                          load sets its flags again.
+========================================  ================================================================
+
+Inside the feeder a few more requests meet on one resource, and the top logic
+and decode partition pages settle them: the dispatcher and the packet parser
+at the link staging (the dispatcher first), a dispatch and a release on one
+decoder's ring (both in one cycle), a ring line write and a bit window read on
+one segment buffer bank (the write first), a descriptor and a context save on
+the context memory (the descriptor first), and a line or close that arrives
+while its slot is saved or prefetched (tracked by the context manager). Each
+of them changes only when an output appears, never what it is.
+
 Reset
 -----
 
