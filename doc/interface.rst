@@ -221,42 +221,89 @@ blocks completed before the error and no others.
 Completions
 -----------
 
-======  ==============  ============================================================
-Code    Status          Meaning
-======  ==============  ============================================================
-0       ``OK``          every MCU decoded
-1       ``BAD_CODE``    a code matched no table entry
-2       ``BAD_MARKER``  a code needed bits at or past a marker
-3       ``SHORT``       a closed segment's data ran out before its MCU count
-4       ``REJECTED``    the descriptor was refused (cases below)
-5       ``ABORTED``     a later descriptor named this segment's tag while it was live
-6       ``NO_SEGMENT``  a packet that belongs to no segment was dropped
-======  ==============  ============================================================
+Every descriptor gives exactly one completion on ``cpl_*``, and so does every
+dropped packet that belongs to no segment. ``cpl_status`` takes these codes:
 
-``cpl_id`` and ``cpl_stream`` carry the descriptor's segment and stream
-numbers, except with ``NO_SEGMENT``, where both are 0 and name no segment. You
-must never retire a segment on a ``NO_SEGMENT`` completion.
+====  ==============  ==============================================  ===========  ===============================
+Code  Status          Meaning                                         Given by     Lines written before it
+====  ==============  ==============================================  ===========  ===============================
+0     ``OK``          every MCU decoded                               decoder      every block, 12 lines an MCU
+1     ``BAD_CODE``    a code matched no table entry                   decoder      the blocks completed before the
+                                                                                   error
+2     ``BAD_MARKER``  a code needed bits at or past a marker          decoder      as ``BAD_CODE``
+3     ``SHORT``       a closed segment's data ran out before its MCU  decoder      as ``BAD_CODE``
+                      count
+4     ``REJECTED``    the descriptor was refused                      scheduler    none
+5     ``ABORTED``     a later descriptor named this segment's tag     scheduler    none from the scheduler; from
+                      while it was live                               or decoder   the decoder a prefix of whole
+                                                                                   blocks (section Requests that
+                                                                                   meet)
+6     ``NO_SEGMENT``  a packet that belongs to no segment was         scheduler    none
+                      dropped
+====  ==============  ==============================================  ===========  ===============================
 
-A segment's completion follows the acceptance of its last tensor write. The
-order of completions of different segments is free, and so is the order of
-tensor writes of different segments. Lines of one segment are written in
-block order, so the address increases by one a line and wraps from 0xFFFFF to
-0. A segment that ends ``ABORTED`` while it was being decoded writes a prefix
-of whole blocks whose length depends on timing.
+Code 7 is never given. The scheduler gives ``ABORTED`` for a segment that was
+still in the descriptor queue, and the decoder for one that had been
+dispatched. ``cpl_id`` and ``cpl_stream`` carry the descriptor's segment and
+stream numbers, except with ``NO_SEGMENT``, where both are 0 and name no
+segment. You must never retire a segment on a ``NO_SEGMENT`` completion. The
+feeder does not compare segment numbers, so two segments with one number give
+two completions with that number.
+
+A segment's completion is given after every line that its decoder sent before
+it has been accepted on ``tbuf_*``, its own last line included. Lines of one
+segment are written in block order, so the address increases by one a line
+and wraps from 0xFFFFF to 0. A segment writes fewer than 2^20 lines, so no two
+of its lines share an address.
 
 Segment life
 ------------
 
-A tag is live from its descriptor to its segment's last data packet. A
-segment is open from its first data packet to its last; when the last data
-packet has been accepted the segment is closed. You, as the upstream, must
-keep four rules, which together keep the feeder free of deadlock:
+A segment is open from its first data packet to its last, and closed once its
+last data packet has been taken. A tag is live from its descriptor to the next
+data packet of that tag with the last bit set, even when the descriptor was
+refused. You must therefore end every tag that you describe with such a
+packet, and an empty one will do. Until then a table packet is illegal and a
+descriptor that names the tag is refused.
+
+Each of the 32 tags is in one of four states, and reset sets every tag free.
+A tag is live in every state but free.
+
+==========  ==================================  ===================================  ===================================
+State       Entered by                          A data packet of the tag             A descriptor that names the tag
+==========  ==================================  ===================================  ===================================
+free        reset, the last data packet of a    dropped with ``NO_SEGMENT``          queued if it has no fault (queued),
+            dispatched or rejected tag                                               else ``REJECTED`` (rejected)
+queued      a descriptor without fault          holds the ingress until the          ``REJECTED``, and the queued
+                                                segment is dispatched                segment ends ``ABORTED`` when its
+                                                                                     entry reaches the queue head
+                                                                                     (rejected)
+dispatched  dispatch of the queue entry         its bytes go to the decoder, and     ``REJECTED``, and the decoder ends
+                                                with the last bit set it closes      the segment ``ABORTED`` (rejected)
+                                                the segment (free)
+rejected    a refused descriptor, or one that   dropped without a completion, and    ``REJECTED``, and nothing else
+            aborted a live segment              with the last bit set it frees the
+                                                tag (free)
+==========  ==================================  ===================================  ===================================
+
+A packet that holds the ingress stops at its header inside the feeder, and
+nothing behind it is handled until it can go on. The feeder takes at most
+three beats behind it into its ingress buffer, and ``s_axis_tready`` then
+stays low.
+
+You, as the upstream, must keep four rules, which together keep the feeder
+free of deadlock:
 
 1. At most ``NUM_DECODERS`` segments are open.
 2. Segments open in descriptor order.
 3. At most 24 described segments are not yet open.
 4. A table packet follows only when every segment described before it is
    closed.
+
+If you break rule 1, 2 or 3, a data packet or descriptor can hold the ingress
+ahead of the data that would let it go on, and the ingress then stops until
+the next reset. A table packet that breaks rule 4 is illegal (section Tables
+and their valid flags).
 
 A segment that you abort before its first data packet, by a descriptor that
 names its tag, still counts against rule 3 until its ``ABORTED`` completion
@@ -266,10 +313,15 @@ sooner could meet a full queue ahead of the open segments' data and stop the
 ingress for good. The data packets of such a segment are dropped and open
 nothing, so rules 1 and 2 do not count them and you can send them at any time.
 
-Every data packet but a segment's last must carry a multiple of 16 bytes,
-and only a segment's last data packet may be empty. The
-feeder cannot hold a segment of more than 8,192 bytes, so choose restart
-intervals to fit.
+Every data packet but a segment's last must carry a multiple of 16 bytes, and
+only a segment's last data packet may be empty. The feeder does not check the
+first part of this rule. A packet that ends inside a 16-byte line leaves that
+line to be written again by the segment's next packet, so the decoder does not
+see the bytes that you sent, and the segment's lines and status are not
+specified. An empty data packet that is not a segment's last does nothing. A
+data packet of more than 64 bytes is taken like a shorter one, but it keeps
+the ingress on one decoder's link for longer. The feeder cannot hold a segment
+of more than 8,192 bytes, so choose restart intervals to fit.
 
 After a reset of the feeder, you must drop the rest of any packet that you
 were sending and start again with a header beat. You must then load the Huffman
@@ -289,67 +341,91 @@ free line counts that are three cycles old, which only delays a dispatch.
 Each decoder's ring is 512 lines. Dispatch reserves the segment's lines at the
 ring's head. Lines return to the ring only in dispatch order, so a segment that
 finishes early is released when every segment dispatched before it on the same
-decoder has finished. A segment has finished when it is both decoded (or ended
-with an error) and closed. A data packet whose segment has not been dispatched
-holds the ingress (``s_axis_tready`` low) until it is.
+decoder has finished. A segment has finished when its completion has been
+loaded into the ``cpl_*`` register, which happens only after it has been
+decoded (or has ended with an error) and closed. A descriptor that is to be queued waits at its header
+while the queue is full, which happens only when rule 3 is broken. Every
+refused descriptor, the one that aborts a live segment included, is decided
+without a queue entry and never waits for one.
 
 Tables and their valid flags
 ----------------------------
 
 The Huffman image and each of the eight quantization slots has a valid flag.
-Reset clears every flag. A table packet's header clears its target's flag, and
-its last beat sets it when the packet had exactly its payload length. A
-Huffman image packet waits at its header until every dispatched segment has
-finished, then goes to all decoders at once. A quantization packet waits only
-until no dispatched, unfinished segment uses its slot. A table packet that
-arrives while any tag is live breaks rule 4. It is dropped to its last beat, its target stays not valid, and it gives one
-``NO_SEGMENT`` completion. A table packet of the wrong length, or with a
-target other than 0 or 1, is treated the same way.
+Reset clears every flag, and the header of a table packet of target 0 or 1
+clears its target's flag, whatever follows. A table packet is legal when no
+tag is live, its target is 0 or 1, and it has exactly its payload length with
+every payload beat fully kept. The last beat of a legal packet sets the flag.
+
+A table packet of target 0 or 1 with at least one payload beat, arriving
+while no tag is live, waits at its header and is then sent to every decoder.
+A Huffman image waits until every dispatched segment has finished. A
+quantization table waits only until no dispatched, unfinished segment uses its
+slot, and a segment whose luma and chroma slots are equal counts twice against
+that slot. A packet that is too short is completed with zero words, so that
+every decoder's load ends where it expects, and the extra beats of one that is
+too long are dropped. Such a packet, and one with a beat that is not fully
+kept, has overwritten the tables of its target, which stays not valid.
+
+A table packet that arrives while any tag is live breaks rule 4. It is dropped
+to its last beat, and its target stays not valid. Every illegal table packet
+gives one ``NO_SEGMENT`` completion.
+
+Protocol state
+--------------
+
+The feeder has no registers that you read or write, but the packets change
+the state below, and the outcome of a later packet depends on it. Reset sets
+every item to the value given.
+
+=============================  ============  ===================  ========================================================
+State                          Size          After reset          Seen at the ports
+=============================  ============  ===================  ========================================================
+Huffman valid flag             1 bit         clear                a descriptor is ``REJECTED`` while it is clear
+quantization valid flags       8 x 1 bit     clear                a descriptor that names a clear slot is ``REJECTED``
+tag states                     32 x 2 bits   free                 section Segment life
+descriptor queue               24 entries    empty                a descriptor to be queued waits while it is full, and a
+                                                                  queued segment that is aborted keeps its entry
+ring reservations              4 entries a   none, 512 free       dispatch, and the wait of a Huffman image
+                               decoder       lines a decoder
+quantization slot use counts   8 x 9 bits    0                    the wait of a quantization table
+=============================  ============  ===================  ========================================================
 
 Error cases
 -----------
 
-Errors never stop the ingress. Every descriptor, and every dropped packet that
-belongs to no segment, gives exactly one completion.
+Errors never stop the ingress, but a completion waits for ``cpl_ready``
+(section Requests that meet). Tag states decide the cases of section Segment
+life, and these are the others:
 
-====================================================  ==============  ============================================
-Case                                                  Completion      What else happens
-====================================================  ==============  ============================================
-descriptor length 0 or over 8,192, or MCU count 0     ``REJECTED``    tag marked rejected
-descriptor whose Huffman image or slot is not valid   ``REJECTED``    tag marked rejected
-descriptor naming a live tag                          ``REJECTED``    the live segment ends ``ABORTED``
-data packet of a rejected tag                         none            dropped; the tag is freed by its last packet
-data packet of a tag that is not live                 ``NO_SEGMENT``  dropped, one completion per packet
-bytes past the descriptor's length                    none            dropped
-unknown packet kind                                   ``NO_SEGMENT``  dropped to its last beat
-illegal table packet                                  ``NO_SEGMENT``  dropped, target not valid
-code with no table entry                              ``BAD_CODE``    rest of the segment's data dropped
-marker other than a stuffed zero                      ``BAD_MARKER``  rest of the segment's data dropped
-closed segment runs out before its MCU count          ``SHORT``       none
-====================================================  ==============  ============================================
+=================================================  ==============  =================================================
+Case                                               Completion      What else happens
+=================================================  ==============  =================================================
+descriptor of length 0 or over 8,192, or of MCU    ``REJECTED``    as for a live tag if its tag is live, else the
+count 0                                                            tag becomes rejected
+descriptor whose Huffman image or slot is not      ``REJECTED``    as above
+valid
+payload beats after a descriptor                   none            dropped
+bytes past the descriptor's length                 none            dropped
+unknown packet kind (0, or 4 to 255)               ``NO_SEGMENT``  dropped to its last beat
+table packet while a tag is live                   ``NO_SEGMENT``  dropped, target not valid
+table packet of the wrong length, or with a beat   ``NO_SEGMENT``  target not valid
+not fully kept
+table packet of a target other than 0 or 1         ``NO_SEGMENT``  dropped, no flag changes
+code with no table entry                           ``BAD_CODE``    rest of the segment's data dropped
+marker other than a stuffed zero                   ``BAD_MARKER``  rest of the segment's data dropped
+closed segment runs out before its MCU count       ``SHORT``       none
+=================================================  ==============  =================================================
 
-Some more cases are settled as follows. A table packet that is too short is
-completed with zero words before its ``NO_SEGMENT`` completion, and the extra
-beats of one that is too long are dropped. Extra beats after a descriptor are dropped without a
-completion, and an empty data packet that is not a segment's last does
-nothing. Only a descriptor that will be queued (its tag is free and it has no
-fault) waits at a full queue, which happens only when rule 3 is broken. Every
-refused descriptor, the one that aborts a live segment included, is decided
-without a queue entry and never waits for one. A segment whose luma and
-chroma slots are equal counts twice against that slot.
-
-When a descriptor names a live tag, the live segment is ended where it
-stands. If it is still in the queue it is never dispatched, and its
-``ABORTED`` completion is given when its entry reaches the head of the queue. If it is
-dispatched, its decoder stops it at its next symbol, or at once if it is not
-the decoder's active segment, and its remaining data packets are dropped as
-those of a rejected tag. It gives one ``ABORTED`` completion after any
-tensor writes it had already made, and the new descriptor gives one
-``REJECTED`` completion. A descriptor that is faulty in more than one way
-still gives one ``REJECTED`` completion, and ends a live segment of its tag as
-above. A descriptor that names a rejected tag before that tag's last data
-packet gives one ``REJECTED`` completion, and no segment is aborted. A
-rejected tag is live for the table packet rule until its last data packet.
+A descriptor that is faulty in more than one way still gives one
+``REJECTED`` completion. When a descriptor names a queued or dispatched tag,
+the live segment is ended where it stands. If it is still in the queue it is
+never dispatched. If it is dispatched, its decoder stops it at its next
+symbol, or at once if it is not the decoder's active segment, and its
+remaining data packets are dropped as those of a rejected tag. It gives one
+``ABORTED`` completion after any tensor writes that it had already made, and
+the new descriptor gives one ``REJECTED`` completion with its own segment
+number.
 
 Requests that meet
 ------------------
