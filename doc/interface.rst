@@ -510,15 +510,19 @@ of them changes only when an output appears, never what it is.
 Reset
 -----
 
+The feeder has one clock and one reset. The partitions take their reset from
+a pipeline in the top logic, so no part of the feeder is reset alone.
 ``rst_n`` is sampled at every rising edge. The reset clears every register
 that holds state, discards every segment, table load and completion in flight,
 and clears the table valid flags. Tensor writes and completions that had not
-been transferred are lost. SRAM contents are not cleared and are never read
-before they are written again.
+been transferred are lost, and lines already transferred stay written. SRAM
+contents are not cleared and are never read before they are written again.
 
 ``s_axis_tready`` falls just after the first edge at which ``rst_n`` is
 sampled low, so no beat is transferred at a later edge of the reset. A beat
-transferred at that sampling edge is discarded.
+transferred at that sampling edge is discarded. A line or completion
+transferred at that edge on ``tbuf_*`` or ``cpl_*`` is a normal transfer,
+because ``tbuf_valid`` and ``cpl_valid`` fall only after it.
 After ``rst_n`` is sampled high, ``s_axis_tready`` stays low until every
 partition has left reset and returned its link credits; the exact number of
 cycles is given in the table of reset timing below. ``tbuf_valid`` and
@@ -542,10 +546,11 @@ Throughput
 
 Each decoder retires one symbol every two cycles on codes of up to 8 bits, so
 the bound is 500 symbols per 1,000 cycles per decoder. A code of 9 to 16 bits
-takes more cycles (given with the partition below). The tensor port takes one
-512-bit line a cycle, which equals eight decoders each sending one 128-bit beat
-every two cycles. A block leaves its decoder in eight beats, so blocks of fewer
-than eight symbols are bounded by the tensor port when all eight decoders run.
+takes longer, as the decode partition page gives in section Symbol loop. The
+tensor port takes one 512-bit line a cycle, which equals eight decoders each
+sending one 128-bit beat every two cycles. A block leaves its decoder in eight
+beats, so blocks of fewer than eight symbols are bounded by the tensor port
+when all eight decoders run.
 
 Decode partition ports
 ----------------------
