@@ -556,26 +556,30 @@ Decode partition ports
 ----------------------
 
 The partition ``decode_part`` is placed ``NUM_DECODERS`` times. Every port is
-on its north edge and registered inside it.
+on its north edge and registered inside it, and every port but ``clk`` is
+sampled or driven at the rising edge of ``clk``. The partition registers
+``rst_n`` once, so its outputs take the values below one cycle later than
+the top's outputs take theirs, as the decode partition page gives in section
+Ports and reset.
 
-==================  =====  ======  ==================================================
-Port                Dir    Width   Function
-==================  =====  ======  ==================================================
-``clk``             in     1       clock
-``rst_n``           in     1       synchronous reset, active low
-``scan_en``         in     1       scan shift enable
-``scan_in``         in     8       scan chain inputs
-``scan_out``        out    8       scan chain outputs
-``seg_valid``       in     1       link word valid
-``seg_kind``        in     2       link word kind
-``seg_data``        in     32      link word
-``seg_credit``      out    1       one credit returned per link word consumed
-``beat_valid``      out    1       beat valid
-``beat_kind``       out    1       0 coefficient beat, 1 completion
-``beat_addr``       out    20      tensor line address of a coefficient beat
-``beat_data``       out    128     eight coefficients, or the completion record
-``beat_credit``     in     1       one credit returned per beat accepted
-==================  =====  ======  ==================================================
+==================  ===  =====  ==========  ===========  ==================================================
+Port                Dir  Width  Reset       Protocol     Function
+==================  ===  =====  ==========  ===========  ==================================================
+``clk``             in   1      none        clock        clock
+``rst_n``           in   1      none        synchronous  reset, active low
+``scan_en``         in   1      none        scan         scan shift enable
+``scan_in``         in   8      none        scan         scan chain inputs
+``scan_out``        out  8      not reset   scan         scan chain outputs (0 in the RTL)
+``seg_valid``       in   1      ignored     credit       link word valid
+``seg_kind``        in   2      ignored     credit       link word kind
+``seg_data``        in   32     ignored     credit       link word
+``seg_credit``      out  1      0           credit       one credit returned per link word taken
+``beat_valid``      out  1      0           credit       beat valid
+``beat_kind``       out  1      not reset   credit       0 coefficient beat, 1 completion
+``beat_addr``       out  20     not reset   credit       tensor line address of a coefficient beat
+``beat_data``       out  128    not reset   credit       eight coefficients, or the completion record
+``beat_credit``     in   1      ignored     credit       one credit returned per beat accepted
+==================  ===  =====  ==========  ===========  ==================================================
 
 Both links are credit links with no ready signal. A sender holds a credit
 counter that reset clears. After reset each receiver returns its buffer depth
@@ -591,29 +595,38 @@ Kind  Word          ``seg_data``
 0     control       bits 31 to 28 give the operation (below)
 1     table data    32 bits of a table load
 2     segment data  4 bytes of segment data, byte 0 on bits 7 to 0
+3     reserved      ignored
 ====  ============  ==========================================================
 
 Control operations:
 
-====  ===============  ===================================================================
-Op    Name             Fields and following words
-====  ===============  ===================================================================
-0     Huffman load     2,048 table data words follow: word *w* is bits 32(w mod 4)+31 to
-                       32(w mod 4) of image line *w*/4
-1     quantization     bits 2 to 0 slot; 16 table data words follow, word *w* holding
-      load             zigzag bytes 4w to 4w+3
-2     descriptor       bits 5 to 0 context slot, bits 14 to 6 first ring line, bits
-                       27 to 15 byte length minus 1; three more control words follow
-                       with op 3: segment number (bits 15 to 0) and stream (bits 21 to
-                       16); MCU count (bits 15 to 0) and quantization slots (luma bits
-                       18 to 16, chroma bits 22 to 20); tensor base (bits 19 to 0)
-3     descriptor       continuation of op 2 as above
-      word
-4     select           bits 5 to 0 context slot, bits 14 to 6 ring line; the segment data
-                       words that follow fill the ring from that line on, four words a line
-5     close            bits 5 to 0 context slot, bits 19 to 6 bytes delivered; bit 20
-                       set ends the segment as ``ABORTED``
-====  ===============  ===================================================================
+=======  ===============  ===================================================================
+Op       Name             Fields and following words
+=======  ===============  ===================================================================
+0        Huffman load     2,048 table data words follow: word *w* is bits 32(w mod 4)+31 to
+                          32(w mod 4) of image line *w*/4
+1        quantization     bits 2 to 0 slot; 16 table data words follow, word *w* holding
+         load             zigzag bytes 4w to 4w+3
+2        descriptor       bits 5 to 0 context slot, bits 14 to 6 first ring line, bits
+                          27 to 15 byte length minus 1; three more control words follow
+                          with op 3: segment number (bits 15 to 0) and stream (bits 21 to
+                          16); MCU count (bits 15 to 0) and quantization slots (luma bits
+                          18 to 16, chroma bits 22 to 20); tensor base (bits 19 to 0)
+3        descriptor       continuation of op 2 as above
+         word
+4        select           bits 5 to 0 context slot, bits 14 to 6 ring line; the segment data
+                          words that follow fill the ring from that line on, four words a line
+5        close            bits 5 to 0 context slot, bits 19 to 6 bytes delivered; bit 20
+                          set ends the segment as ``ABORTED``
+6 to 15  reserved         ignored
+=======  ===============  ===================================================================
+
+The partition takes every word in the cycle after its input register has
+taken it and returns its credit, reserved ones included. A table data word
+outside a load, and an op 3 word that follows no op 2 word, are ignored. The
+scheduler sends a select word before the first segment data word of every
+packet, and the partition's handling of a data word without one is not
+specified.
 
 Beats (``beat_kind``):
 
@@ -621,7 +634,18 @@ Beats (``beat_kind``):
   beat on bits 16c+15 to 16c. A tensor line is four consecutive beats with the
   same ``beat_addr``, the line's coefficients 0 to 7 first.
 - A partition sends whole lines and sends a completion only between lines.
-- A completion carries the segment number (bits 15 to 0), stream (21 to 16),
-  status (24 to 22), context slot (30 to 25), luma slot (33 to 31) and chroma
-  slot (36 to 34), with zero elsewhere and ``beat_addr`` 0. It follows the
-  segment's last coefficient beat.
+- A completion beat carries the record below, with ``beat_addr`` 0. It
+  follows the segment's last coefficient beat.
+
+==========  ==========================  ====================================
+Bits        Field                       Use at the top
+==========  ==========================  ====================================
+15 to 0     segment number              ``cpl_id``
+21 to 16    stream number               ``cpl_stream``
+24 to 22    status                      ``cpl_status``
+30 to 25    context slot                marks the segment finished in its
+                                        decoder's ring accounting
+33 to 31    luma quantization slot      lowers that slot's use count
+36 to 34    chroma quantization slot    lowers that slot's use count
+127 to 37   zero
+==========  ==========================  ====================================
