@@ -9,8 +9,9 @@ with exactly one completion. This page gives what you see at the ports of
 ``feeder_top`` and of the partition ``decode_part``, fully enough to build a
 model or a testbench from it. Every interface runs on the one clock ``clk``
 and every transfer happens at a rising edge. The feeder has no
-software-visible registers: its tables and segment descriptors arrive in band,
-as packets on the ingress.
+software-visible registers. Its tables and segment descriptors arrive in band,
+as packets on the ingress, and section Protocol state gives the state that
+they change.
 
 Top-level ports
 ---------------
@@ -343,10 +344,7 @@ ring's head. Lines return to the ring only in dispatch order, so a segment that
 finishes early is released when every segment dispatched before it on the same
 decoder has finished. A segment has finished when its completion has been
 loaded into the ``cpl_*`` register, which happens only after it has been
-decoded (or has ended with an error) and closed. A descriptor that is to be queued waits at its header
-while the queue is full, which happens only when rule 3 is broken. Every
-refused descriptor, the one that aborts a live segment included, is decided
-without a queue entry and never waits for one.
+decoded (or has ended with an error) and closed.
 
 Tables and their valid flags
 ----------------------------
@@ -374,9 +372,8 @@ gives one ``NO_SEGMENT`` completion.
 Protocol state
 --------------
 
-The feeder has no registers that you read or write, but the packets change
-the state below, and the outcome of a later packet depends on it. Reset sets
-every item to the value given.
+The packets change the state below, and the outcome of a later packet
+depends on it. Reset sets every item to the value given.
 
 =============================  ============  ===================  ========================================================
 State                          Size          After reset          Seen at the ports
@@ -394,15 +391,16 @@ quantization slot use counts   8 x 9 bits    0                    the wait of a 
 Error cases
 -----------
 
-Errors never stop the ingress, but a completion waits for ``cpl_ready``
-(section Requests that meet). Tag states decide the cases of section Segment
-life, and these are the others:
+Errors never stop the ingress, although their completions can wait for
+``cpl_ready`` (section Requests that meet). The tag states of section Segment
+life decide what a data packet or a descriptor does, and these are the other
+cases:
 
 =================================================  ==============  =================================================
 Case                                               Completion      What else happens
 =================================================  ==============  =================================================
-descriptor of length 0 or over 8,192, or of MCU    ``REJECTED``    as for a live tag if its tag is live, else the
-count 0                                                            tag becomes rejected
+descriptor of length 0 or over 8,192, or of MCU    ``REJECTED``    as the tag states give if its tag is live, else
+count 0                                                            the tag becomes rejected
 descriptor whose Huffman image or slot is not      ``REJECTED``    as above
 valid
 payload beats after a descriptor                   none            dropped
@@ -421,8 +419,8 @@ A descriptor that is faulty in more than one way still gives one
 ``REJECTED`` completion. When a descriptor names a queued or dispatched tag,
 the live segment is ended where it stands. If it is still in the queue it is
 never dispatched. If it is dispatched, its decoder stops it at its next
-symbol, or at once if it is not the decoder's active segment, and its
-remaining data packets are dropped as those of a rejected tag. It gives one
+symbol, or decodes no more of it if it is not the decoder's active segment,
+and its remaining data packets are dropped as those of a rejected tag. It gives one
 ``ABORTED`` completion after any tensor writes that it had already made, and
 the new descriptor gives one ``REJECTED`` completion with its own segment
 number.
@@ -438,10 +436,11 @@ Requests                                  Outcome
 ========================================  ================================================================
 data packets of two segments on one       Each packet with a payload starts with a select word naming its
 decoder                                   segment's context slot and ring line, so the bytes of the two
-                                          segments never mix. The decoder works on one segment at a time and may
-                                          switch at any MCU boundary. Each segment gives the lines, status
-                                          and completion that it would give alone. Their lines alternate
-                                          only between blocks, and the order of their completions is free.
+                                          segments never mix. The decoder works on one segment at a time
+                                          and may switch at any MCU boundary. Each segment gives the lines,
+                                          status and completion that it would give alone. Their lines
+                                          alternate only between blocks, and the order of their
+                                          completions is free.
 lines of two decoders at the tensor port  Lines are chosen round robin among the decoders that hold a whole
                                           line, one line a cycle while ``tbuf_ready`` is high. Their order
                                           is free. Lines of one decoder leave in the order in which it sent
@@ -464,17 +463,18 @@ descriptor that names its tag             segment closes normally and the descri
 an abort and the end of decoding          A segment that had decoded every MCU, or had ended with a decode
                                           error, while it was still open ends ``ABORTED`` with every block
                                           that it had written. A segment still being decoded is stopped at
-                                          its next symbol, or at once if its decoder is working on another
-                                          segment, and ends ``ABORTED`` after a prefix of whole blocks. The
-                                          prefix is free, from none to every block that is complete in the
-                                          data received before the abort.
+                                          its next symbol, or without decoding any more of it if its
+                                          decoder is working on another segment, and ends ``ABORTED`` after
+                                          a prefix of whole blocks. The prefix is free, from none to every
+                                          block that is complete in the data received before the abort.
 a descriptor that names a queued tag,     The dispatch goes first, and the descriptor then finds the tag
 and the dispatch of that entry in the     dispatched and aborts the segment at its decoder. No data of a
 same cycle                                queued segment can have been sent, so either way the segment ends
                                           ``ABORTED`` without lines and the descriptor gives ``REJECTED``.
 a descriptor to be queued and a full      The descriptor waits at its header, holding the ingress, until an
-queue                                     entry leaves the queue. With rule 3 kept this never happens. A
-                                          refused descriptor never waits.
+queue                                     entry leaves the queue. With rule 3 kept this never happens. Every
+                                          refused descriptor, the one that aborts a live segment included,
+                                          is decided without a queue entry and never waits for one.
 a table packet and segments that have     While any tag is live the packet is illegal. Otherwise it waits at
 not finished                              its header, holding the ingress, as section Tables and their valid
                                           flags gives. Each decoder takes its link words in order, so a
@@ -488,7 +488,8 @@ back-pressure on ``tbuf_ready``           Lines wait in the writer, the decoders
 back-pressure on ``cpl_ready``            Completions wait in the writer. A decoder goes on with the
                                           segments that it holds, but none of them is released before its
                                           completion has been loaded into the ``cpl_*`` register, so
-                                          dispatch stops once every decoder holds four segments. The
+                                          dispatch stops once no decoder has a free reservation and room
+                                          for the queue head. The
                                           scheduler keeps its own completions in a few registers, and once
                                           they are full it holds the ingress at the next packet that needs
                                           one. Nothing is dropped.
@@ -524,8 +525,8 @@ transferred at that sampling edge is discarded. A line or completion
 transferred at that edge on ``tbuf_*`` or ``cpl_*`` is a normal transfer,
 because ``tbuf_valid`` and ``cpl_valid`` fall only after it.
 After ``rst_n`` is sampled high, ``s_axis_tready`` stays low until every
-partition has left reset and returned its link credits; the exact number of
-cycles is given in the table of reset timing below. ``tbuf_valid`` and
+partition has left reset and returned its link credits, and the table of reset
+timing below gives the exact edge. ``tbuf_valid`` and
 ``cpl_valid`` are low from the same edge as ``s_axis_tready`` and until the
 feeder has new output. Any reset width of one cycle or more gives the same
 result: the top logic stays in reset until no beat or credit from before the
