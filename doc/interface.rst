@@ -235,9 +235,9 @@ Code  Status          Meaning                                         Given by  
 3     ``SHORT``       a closed segment's data ran out before its MCU  decoder      as ``BAD_CODE``
                       count
 4     ``REJECTED``    the descriptor was refused                      scheduler    none
-5     ``ABORTED``     a later descriptor named this segment's tag     scheduler    none from the scheduler; from
-                      while it was live                               or decoder   the decoder a prefix of whole
-                                                                                   blocks (section Requests that
+5     ``ABORTED``     a later descriptor named this segment's tag     scheduler    none from the scheduler, and a
+                      while it was live                               or decoder   prefix of whole blocks from the
+                                                                                   decoder (section Requests that
                                                                                    meet)
 6     ``NO_SEGMENT``  a packet that belongs to no segment was         scheduler    none
                       dropped
