@@ -45,8 +45,16 @@ module context_manager
     // Prefetched segment
     output logic             activate,
     output logic             shadow_candidate,
-    output segment_context_t shadow_context,
+    output segment_fields_t  shadow_fields,
     output logic [5:0]       shadow_slot,
+    output logic [9:0]       shadow_lines,
+    output logic             shadow_closed,
+    output logic [3:0]       shadow_pad,
+    output logic             shadow_loading,
+    output window_state_t    shadow_position,
+    output logic             shadow_fetch,
+    input  logic             shadow_primed,
+    input  logic             shadow_line_done,
     output logic             shadow_done_request,
     output logic             shadow_done_abort,
     input  logic             shadow_done_grant,
@@ -75,10 +83,7 @@ module context_manager
 
     // Shadow and scan state
     logic [1:0]               shadow_state;
-    logic [9:0]               shadow_lines;
-    logic                     shadow_closed;
     logic                     shadow_abort;
-    logic [3:0]               shadow_pad;
     logic [5:0]               scan_slot;
     logic                     shadow_clk;
 
@@ -88,6 +93,7 @@ module context_manager
     logic [9:0]               active_lines_track;
     logic                     arrive_shadow;
     logic                     close_shadow;
+    logic [9:0]               shadow_lines_arrived;
     logic [9:0]               shadow_lines_track;
     logic                     shadow_closed_track;
     logic                     shadow_abort_track;
@@ -99,18 +105,24 @@ module context_manager
 
     assign arrive_shadow = line_valid && line_slot == shadow_slot;
     assign close_shadow = close_valid && close_slot == shadow_slot;
-    assign shadow_lines_track = shadow_lines + 10'(arrive_shadow);
+    assign shadow_lines_arrived = shadow_lines + 10'(arrive_shadow);
+    assign shadow_lines_track = shadow_lines_arrived - 10'(shadow_line_done);
     assign shadow_closed_track = shadow_closed || close_shadow;
     assign shadow_abort_track = shadow_abort || (close_shadow && close_abort);
     assign shadow_pad_track = close_shadow ? close_pad : shadow_pad;
 
     // Shadow decisions
+    //
+    // The fetch unit reads a waiting segment's first bytes into its own window, and the
+    // segment becomes a candidate only once that window holds a lookup's bits or all its data,
+    // so that its first table read after a switch is never repeated.
     logic shadow_full;
     logic shadow_doneable;
 
     assign shadow_full = shadow_state == SHADOW_FULL;
-    assign shadow_candidate = shadow_full && !shadow_context.finished && !shadow_abort;
-    assign shadow_doneable = shadow_full && (shadow_context.finished || shadow_abort);
+    assign shadow_fetch = shadow_full && !shadow_fields.finished && !shadow_abort;
+    assign shadow_candidate = shadow_fetch && shadow_primed;
+    assign shadow_doneable = shadow_full && (shadow_fields.finished || shadow_abort);
     assign shadow_done_request = shadow_doneable && !may_leave;
     assign shadow_done_abort = shadow_abort;
 
@@ -136,7 +148,7 @@ module context_manager
 
     // A waiting candidate gives way only to a slot that is ready to end, to avoid holding up its done.
     assign scan_wanted = !scan_excluded
-                      && (shadow_state == SHADOW_EMPTY ? scan_ready : (shadow_candidate && scan_doneable));
+                      && (shadow_state == SHADOW_EMPTY ? scan_ready : (shadow_fetch && scan_doneable));
 
     assign read_go = scan_wanted && !desc_valid && !may_leave && !(shadow_candidate && !active_valid);
     assign scan_hold = shadow_state == SHADOW_LOADING || shadow_doneable || (scan_wanted && !read_go);
@@ -154,13 +166,13 @@ module context_manager
 
     always_comb begin
         desc_context = '0;
-        desc_context.byte_line = desc_first_line;
-        desc_context.mcus_left = desc_mcus;
-        desc_context.line = desc_base;
-        desc_context.segment = desc_segment;
-        desc_context.stream = desc_stream;
-        desc_context.quant_luma = desc_quant_luma;
-        desc_context.quant_chroma = desc_quant_chroma;
+        desc_context.position.byte_line = desc_first_line;
+        desc_context.fields.mcus_left = desc_mcus;
+        desc_context.fields.line = desc_base;
+        desc_context.fields.segment = desc_segment;
+        desc_context.fields.stream = desc_stream;
+        desc_context.fields.quant_luma = desc_quant_luma;
+        desc_context.fields.quant_chroma = desc_quant_chroma;
     end
 
     assign save_grant = !desc_valid;
@@ -265,15 +277,22 @@ module context_manager
     end
 
     // Load the shadow context
+    // The window and read position go to the fetch unit, which reads on from them.
+    segment_context_t loaded_context;
+
+    assign loaded_context = context_rd[CONTEXT_BITS-1:0];
+    assign shadow_loading = shadow_state == SHADOW_LOADING;
+    assign shadow_position = loaded_context.position;
+
     clock_gate u_shadow_gate (
         .clk         (clk),
-        .enable      (shadow_state == SHADOW_LOADING),
+        .enable      (shadow_loading),
         .test_enable (scan_en),
         .gated_clk   (shadow_clk)
     );
 
     always_ff @(posedge shadow_clk) begin
-        shadow_context <= context_rd[CONTEXT_BITS-1:0];
+        shadow_fields <= loaded_context.fields;
     end
 
     // Active slot
@@ -287,7 +306,8 @@ module context_manager
         end else if (activate) begin
             active_valid <= 1'b1;
             active_slot <= shadow_slot;
-            active_lines <= shadow_lines_track;
+            // Fetch takes the prefetched window without a line finished in this cycle.
+            active_lines <= shadow_lines_arrived;
             active_closed <= shadow_closed_track;
             active_abort <= shadow_abort_track;
         end else begin

@@ -88,9 +88,17 @@ module decode_engine
     logic             shadow_candidate;
     /* verilator lint_off UNUSEDSIGNAL */
     // The finished bit is read inside the context manager alone.
-    segment_context_t shadow_context;
+    segment_fields_t  shadow_fields;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [5:0]       shadow_slot;
+    logic [9:0]       shadow_lines;
+    logic             shadow_closed;
+    logic [3:0]       shadow_pad;
+    logic             shadow_loading;
+    window_state_t    shadow_position;
+    logic             shadow_fetch;
+    logic             shadow_primed;
+    logic             shadow_line_done;
     logic             shadow_done_request;
     logic             shadow_done_abort;
     logic             shadow_done_grant;
@@ -152,22 +160,22 @@ module decode_engine
 
     // Assemble the outgoing context
     always_comb begin
-        save_context.finished = mark_finished;
-        save_context.status = end_status;
-        save_context.quant_chroma = quant_chroma;
-        save_context.quant_luma = quant_luma;
-        save_context.stream = stream;
-        save_context.segment = segment;
-        save_context.line = line_next;
-        save_context.mcus_left = mcus_left_next;
-        save_context.predictor_cr = predictor_cr;
-        save_context.predictor_cb = predictor_cb;
-        save_context.predictor_y = predictor_y;
-        save_context.marker = marker_next;
-        save_context.byte_offset = byte_offset_next;
-        save_context.byte_line = byte_line_next;
-        save_context.fill = fill_next;
-        save_context.window = window_next;
+        save_context.fields.finished = mark_finished;
+        save_context.fields.status = end_status;
+        save_context.fields.quant_chroma = quant_chroma;
+        save_context.fields.quant_luma = quant_luma;
+        save_context.fields.stream = stream;
+        save_context.fields.segment = segment;
+        save_context.fields.line = line_next;
+        save_context.fields.mcus_left = mcus_left_next;
+        save_context.fields.predictor_cr = predictor_cr;
+        save_context.fields.predictor_cb = predictor_cb;
+        save_context.fields.predictor_y = predictor_y;
+        save_context.position.marker = marker_next;
+        save_context.position.byte_offset = byte_offset_next;
+        save_context.position.byte_line = byte_line_next;
+        save_context.position.fill = fill_next;
+        save_context.position.window = window_next;
     end
 
     context_manager u_context (
@@ -206,8 +214,16 @@ module decode_engine
         .active_pad          (active_pad),
         .activate            (activate),
         .shadow_candidate    (shadow_candidate),
-        .shadow_context      (shadow_context),
+        .shadow_fields       (shadow_fields),
         .shadow_slot         (shadow_slot),
+        .shadow_lines        (shadow_lines),
+        .shadow_closed       (shadow_closed),
+        .shadow_pad          (shadow_pad),
+        .shadow_loading      (shadow_loading),
+        .shadow_position     (shadow_position),
+        .shadow_fetch        (shadow_fetch),
+        .shadow_primed       (shadow_primed),
+        .shadow_line_done    (shadow_line_done),
         .shadow_done_request (shadow_done_request),
         .shadow_done_abort   (shadow_done_abort),
         .shadow_done_grant   (shadow_done_grant),
@@ -239,12 +255,19 @@ module decode_engine
         .active_closed      (active_closed),
         .active_pad         (active_pad),
         .activate           (activate),
-        .shadow_window      (shadow_context.window),
-        .shadow_fill        (shadow_context.fill),
-        .shadow_byte_line   (shadow_context.byte_line),
-        .shadow_byte_offset (shadow_context.byte_offset),
-        .shadow_marker      (shadow_context.marker),
         .line_done          (line_done),
+        .shadow_loading     (shadow_loading),
+        .shadow_window      (shadow_position.window),
+        .shadow_fill        (shadow_position.fill),
+        .shadow_byte_line   (shadow_position.byte_line),
+        .shadow_byte_offset (shadow_position.byte_offset),
+        .shadow_marker      (shadow_position.marker),
+        .shadow_fetch       (shadow_fetch),
+        .shadow_lines       (shadow_lines),
+        .shadow_closed      (shadow_closed),
+        .shadow_pad         (shadow_pad),
+        .shadow_primed      (shadow_primed),
+        .shadow_line_done   (shadow_line_done),
         .consume            (consume),
         .window             (window),
         .fill               (fill),
@@ -280,12 +303,12 @@ module decode_engine
         .shadow_candidate    (shadow_candidate),
         .save_grant          (save_grant),
         .activate            (activate),
-        .shadow_mcus_left    (shadow_context.mcus_left),
-        .shadow_line         (shadow_context.line),
-        .shadow_segment      (shadow_context.segment),
-        .shadow_stream       (shadow_context.stream),
-        .shadow_quant_luma   (shadow_context.quant_luma),
-        .shadow_quant_chroma (shadow_context.quant_chroma),
+        .shadow_mcus_left    (shadow_fields.mcus_left),
+        .shadow_line         (shadow_fields.line),
+        .shadow_segment      (shadow_fields.segment),
+        .shadow_stream       (shadow_fields.stream),
+        .shadow_quant_luma   (shadow_fields.quant_luma),
+        .shadow_quant_chroma (shadow_fields.quant_chroma),
         .leave               (leave),
         .save                (save),
         .mark_finished       (mark_finished),
@@ -339,9 +362,9 @@ module decode_engine
         .accept              (post_accept),
         .has_dc              (post_has_dc),
         .activate            (activate),
-        .shadow_predictor_y  (shadow_context.predictor_y),
-        .shadow_predictor_cb (shadow_context.predictor_cb),
-        .shadow_predictor_cr (shadow_context.predictor_cr),
+        .shadow_predictor_y  (shadow_fields.predictor_y),
+        .shadow_predictor_cb (shadow_fields.predictor_cb),
+        .shadow_predictor_cr (shadow_fields.predictor_cr),
         .predictor_y         (predictor_y),
         .predictor_cb        (predictor_cb),
         .predictor_cr        (predictor_cr),
@@ -355,12 +378,12 @@ module decode_engine
         .done_busy           (done_busy),
         .shadow_request      (shadow_done_request),
         .shadow_abort        (shadow_done_abort),
-        .shadow_status       (shadow_context.status),
-        .shadow_segment      (shadow_context.segment),
-        .shadow_stream       (shadow_context.stream),
+        .shadow_status       (shadow_fields.status),
+        .shadow_segment      (shadow_fields.segment),
+        .shadow_stream       (shadow_fields.stream),
         .shadow_slot         (shadow_slot),
-        .shadow_quant_luma   (shadow_context.quant_luma),
-        .shadow_quant_chroma (shadow_context.quant_chroma),
+        .shadow_quant_luma   (shadow_fields.quant_luma),
+        .shadow_quant_chroma (shadow_fields.quant_chroma),
         .shadow_grant        (shadow_done_grant),
         .coef_valid          (coef_valid),
         .coef_ready          (coef_ready),

@@ -87,9 +87,6 @@ module symbol_loop
     localparam logic [1:0] OUTCOME_MORE = 2'd1;
     localparam logic [1:0] OUTCOME_BAD  = 2'd2;
 
-    // A symbol needs at most a 16-bit code and an 11-bit magnitude.
-    localparam int PEEK_BITS = 27;
-
     // Store index limit and first store line of the second level
     localparam logic [15:0] STORE_BYTES = 16'd3968;
     localparam logic [7:0]  STORE_LINE  = 8'd8;
@@ -135,7 +132,7 @@ module symbol_loop
     logic [4:0]  decoded_shift;
 
     // Window bits taken at the lookup
-    logic [PEEK_BITS-1:0] snapshot;
+    logic [LOOKUP_BITS-1:0] snapshot;
     logic [4:0]  snapshot_bits;
     logic        snapshot_final;
     logic        snapshot_marker;
@@ -149,14 +146,14 @@ module symbol_loop
 
     // Address the next lookup
     logic [6:0]              lookup_start;
-    logic [63+PEEK_BITS:0]   extended;
-    logic [PEEK_BITS-1:0]    peek;
+    logic [63+LOOKUP_BITS:0] extended;
+    logic [LOOKUP_BITS-1:0]  peek;
     logic [4:0]              peek_bits;
 
     // Bits past the data read as ones
     assign lookup_start = fill - (decoded_valid ? {2'b00, decoded_shift} : 7'd0);
-    assign extended = {window, {PEEK_BITS{1'b1}}};
-    assign peek = PEEK_BITS'(extended >> lookup_start);
+    assign extended = {window, {LOOKUP_BITS{1'b1}}};
+    assign peek = LOOKUP_BITS'(extended >> lookup_start);
     assign peek_bits = lookup_start > 7'd31 ? 5'd31 : lookup_start[4:0];
 
     // Place the decoded symbol in its block
@@ -243,7 +240,7 @@ module symbol_loop
                      && !segment_end && !switch_wanted && (!needs_post || post_ready);
 
     // After a lookup that ran short, wait for a full symbol's bits or the end of the data.
-    assign wait_bits = starved && fill < 7'(PEEK_BITS) && !data_ended;
+    assign wait_bits = starved && fill < 7'(LOOKUP_BITS) && !data_ended;
 
     // A segment that runs dry between two MCUs gives way as soon as another one is ready.
     assign boundary_wait = wait_bits && !decoded_valid && zigzag == 6'd0 && block == 3'd0;
@@ -310,7 +307,7 @@ module symbol_loop
     logic [15:0] long_code_new;
     logic [4:0]  long_length_new;
 
-    assign long_bits = snapshot[PEEK_BITS-1 -: 16];
+    assign long_bits = snapshot[LOOKUP_BITS-1 -: 16];
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
@@ -365,7 +362,7 @@ module symbol_loop
 
     assign first_ce = table_valid ? !table_line[8] : issue;
     assign first_we = table_valid && !table_line[8];
-    assign first_addr = table_valid ? table_line[7:0] : peek[PEEK_BITS-1 -: 8];
+    assign first_addr = table_valid ? table_line[7:0] : peek[LOOKUP_BITS-1 -: 8];
     assign first_wd = table_data;
 
     always_comb begin
@@ -497,10 +494,12 @@ module symbol_loop
     assign table_read = (first_ce && !first_we) || (second_ce && !second_we);
     assign switch_now = (switch_go || (finish_go && finish_ok)) && activate;
 
-    // The incoming segment reads its table in the cycle after the switch.
+    // An incoming segment reads its table in the cycle after it becomes active, and that lookup
+    // holds a whole symbol's bits or all of the segment's data, so it is never repeated.
     // Checks start eight cycles after reset ends, because before its reset arrives
     // through the reset pipeline a register can hold any value.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && (switch_now) |=> table_read);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        $past(rst_n, 8) === 1'b1 && (activate) |=> active_abort || (table_read && (fill >= 7'(LOOKUP_BITS) || data_ended)));
 
     // The outgoing segment read its last table within the 9 cycles before that, unless output was held.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
