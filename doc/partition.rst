@@ -363,6 +363,14 @@ It reads ring lines into two line buffers, the line being unstuffed and the
 one after it, from bank ``line[0]`` at address ``line[8:1]``. A link receiver
 write to the same bank goes first, and the read follows in the next cycle.
 
+Fetch keeps a second window for the segment in the shadow register, which is
+described under Context switches. That window has no line buffer. It reads
+the line that holds its next byte in every cycle and unstuffs one byte from
+the line as it returns, so it also adds one byte a cycle. A cycle that
+finishes a line drops the read that it issued, which costs one cycle for each
+line. On a bank that both windows want in the same cycle the active segment
+reads first.
+
 The last line written of an open segment may not be full, so its bytes wait
 until another line of the segment or its close arrives. For the same reason
 the engine needs every line of a segment to arrive no later than the
@@ -394,15 +402,35 @@ Register             Width    Reset  Use
 A slot is ready when it is closed, or when it is not finished and holds at
 least 8 unread lines. When the shadow register is empty, the scan stops at the
 next ready slot that is not active and reads its context into the shadow. The
-shadow then tracks the slot's lines and close.
+shadow then tracks the slot's lines and close. In the cycle in which the
+context arrives from the memory, its window and read position go to the
+second window of fetch, which goes on unstuffing the segment's bytes from its
+saved read position while the active segment decodes. Every line that it
+finishes is taken off the shadow's line count. A segment that never ran starts
+this with an empty window at its first ring line.
+
+The shadow holds a candidate once its segment has not ended and its window
+holds at least 27 bits (a 16-bit code and an 11-bit magnitude), or a marker
+ended its data, or the segment is closed and every line of it is unstuffed.
+For a segment with an empty window this takes five cycles from the cycle after
+the context arrives, one for the first line read and one for each of four
+bytes. A line end among those bytes adds a cycle, or three when a 0xFF stands
+at the line's last byte, and a cycle in which a link receiver write or the
+active segment holds the bank adds one. The window then goes on filling to more than
+56 bits.
 
 At the end of each MCU the symbol loop switches when the active segment is
-open, holds fewer than 8 unread lines, and the shadow holds a segment that is
-ready and has not ended. It also switches when the active segment waits for
-data at the start of an MCU and such a segment appears. In the switch cycle
-the outgoing context is written, its line count is written back, and the
-shadow becomes active. The first table read of the incoming segment follows
-in the next cycle.
+open, holds fewer than 8 unread lines, and the shadow holds a candidate. It
+also switches when the active segment waits for data at the start of an MCU
+and a candidate appears. In the switch cycle the outgoing context is written,
+its line count is written back, and the shadow becomes active with the second
+window as it stood at the start of that cycle. A byte that the second window
+unstuffs in the switch cycle is dropped and read again, and so is a line that
+it finishes then, which stays in the line count. The line buffers of the
+active segment are emptied, and fetch reads on from the taken read position.
+The first table read of the incoming segment follows in the next cycle, and it
+finds a whole symbol's bits in the window or all of the segment's data, so the
+lookup is never repeated for lack of bits.
 
 =============  ==================================================================
 Cycle          Event
@@ -410,16 +438,24 @@ Cycle          Event
 *c* - 2        last table read of the outgoing segment's last symbol
 *c* - 1        that symbol decoded
 *c*            symbol taken, outgoing context written, shadow made active
-*c* + 1        first table read of the incoming segment
+*c* + 1        first table read of the incoming segment, with at least 27 bits
+               in its window or all of its data, and the read of its next ring
+               line
+*c* + 3        first symbol of the incoming segment decoded
 =============  ==================================================================
 
-The distance from the last table read to the first is therefore 3 cycles. A
-descriptor written in cycle *c* delays the switch by a cycle, and a full output
-queue delays it until the queue drains. An assertion in the symbol loop fires
-when the distance exceeds 9 cycles while the output was not held back. The
-incoming segment's first symbol is decoded in cycle *c* + 3 when its saved
-window holds the symbol's bits. A segment that starts with an empty window
-waits for its first ring line and four unstuffed bytes first.
+The distance from the last table read to the first is therefore 3 cycles,
+whatever the incoming window held when the segment was saved, for a segment
+that never ran, and when a marker or a stuffed byte is among its first bytes.
+A descriptor written in cycle *c* delays the switch by a cycle. A predictor
+update that waits in symbol post, and a full output queue, delay it until it
+lands or the queue drains, and a full output queue is the only case in which
+the distance can exceed 9 cycles. Two assertions in the symbol loop check
+this. One fires when the lookup in the cycle after a segment becomes active
+is missing or finds fewer than 27 bits with more data to come, and one when
+the distance exceeds 9 cycles while the output was not held back. When the
+shadow is not yet a candidate at the end of an MCU, the active segment goes on
+with its next MCU.
 
 Each slot's context is one 256-bit word of the context memory, written by the
 descriptor and by every switch away from the slot.
