@@ -254,9 +254,14 @@ port registers, the stretched reset and the two new statuses.
        its first decoding table read up to 10 cycles after the outgoing
        segment's last symbol, over the 9 that the architecture fixes.
      - moderate
-     - Open. The shadow must also take the new segment's first line and
-       unstuff it ahead of the switch.
-     - not yet covered; listed in the pending list
+     - Fetch keeps a second bit window for the segment in the shadow. It
+       unstuffs that segment's bytes from the ring ahead of the switch, and
+       the segment becomes a candidate only once the window holds 27 bits, a
+       marker or all its data. A switch then takes 3 cycles from the last
+       table read to the first, for resumed and never-run segments alike,
+       unless a descriptor write or held output delays it.
+     - run ``switch``; symbol loop assertions on the first lookup and on the
+       9-cycle limit in every run
    * - DR-26
      - Two columns of 84 um macros need 168 um of height, so the 1.5:1 limit
        needs 112 um of width, and with 13,400 cells the routed partition
