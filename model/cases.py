@@ -9,7 +9,7 @@ from pathlib import Path
 from .feeder import (ABORTED, BAD_CODE, BAD_MARKER, OK, REJECTED, SHORT, STATUS_NAMES,
                      FeederModel, parse_ingress)
 from .huffman import ANNEX_K_TABLES, ImageLookup, build_table, compile_image
-from .jpeg import (EOB, MCU_COMPONENTS, TABLES_OF, ZRL, ZIGZAG, Block, SegmentEncoder, block_coefficients,
+from .jpeg import (EOB, LUMA, MCU_COMPONENTS, TABLES_OF, ZRL, ZIGZAG, Block, SegmentEncoder, block_coefficients,
                    encode_segment)
 from .packets import (SegmentPlan, Upstream, check_upstream, data_packet, huffman_packet, quant_lines,
                       table_packet, unknown_packet)
@@ -948,6 +948,199 @@ def context_switches(case, tables):
     case.keep(dry, fillers)
 
 
+def stuffed_start(case, tables, position):
+    """One MCU whose plain byte at the position is 0xFF, so that a stuffed zero follows it.
+
+    A luma DC of size 11 and value 2047 is coded as eight ones, a zero and eleven ones with the
+    Annex K tables. Zero blocks of 6 bits, or a block of 8 bits, in front of it move the ones to
+    the byte asked for.
+    """
+    leading = {0: [], 1: [Block(LUMA, 1)], 2: [Block(LUMA, 0)], 3: [Block(LUMA, 0), Block(LUMA, 0)]}[position]
+    blocks = leading + [Block(LUMA, 2047, MEDIUM.block(case.rng, LUMA).ac)]
+    blocks += [MEDIUM.block(case.rng, component) for component in MCU_COMPONENTS[len(blocks):]]
+    encoded = encode_segment(tables, blocks)
+    assert encoded.plain[position] == 0xFF and 0xFF not in encoded.plain[:position]
+    return blocks, encoded
+
+
+def marker_start(case, tables):
+    """One MCU of zero blocks, four bytes with Annex K codes, then a restart marker."""
+    blocks = [Block(component, 0) for component in MCU_COMPONENTS]
+    encoded = encode_segment(tables, blocks)
+    marker = 0xD0 + case.rng.randrange(8)
+    return blocks, dataclasses.replace(encoded, data=encoded.data + bytes((0xFF, marker)))
+
+
+def dry_segment(case, tables, mcus, fills):
+    """Blocks of a segment and the line counts at which it runs dry at an MCU boundary.
+
+    fills maps an MCU to the window fill wanted when the segment's readable lines end just past that
+    MCU: the bits from the MCU's end to the end of the lines. The next MCU's first symbol then needs
+    more bits than that, so the decoder waits at the boundary.
+    """
+    encoder = SegmentEncoder(tables)
+    plain = bytearray()
+    blocks = []
+    wanted = []
+    need = 0
+    for mcu in range(mcus):
+        fill = fills.get(mcu)
+        for _ in range(4000):
+            candidate = case.blocks(MEDIUM, 1)
+            trial = SegmentEncoder(tables)
+            for block in candidate:
+                trial.block(block)
+            first = trial.marks[0]
+            if first.end - first.start <= need:
+                continue
+            if fill is None:
+                break
+            # Stuffing moves line ends in the plain bytes; bytes past the MCU are not known yet
+            end = len(encoder.bits) + len(trial.bits)
+            if (end + fill) % 8:
+                continue
+            bits = encoder.bits + trial.bits
+            whole = plain + bytes(int("".join(map(str, bits[i:i + 8])), 2)
+                                  for i in range(8 * len(plain), end - end % 8, 8))
+            if ((end + fill) // 8 + whole.count(0xFF)) % 16 == 0:
+                break
+        for block in candidate:
+            encoder.block(block)
+        blocks.extend(candidate)
+        plain.extend(bytes(int("".join(map(str, encoder.bits[i:i + 8])), 2)
+                           for i in range(8 * len(plain), len(encoder.bits) - len(encoder.bits) % 8, 8)))
+        need = fill or 0
+        if fill is not None:
+            wanted.append(len(encoder.bits))
+    encoded = encoder.finish()
+
+    # Keep the boundaries whose lines end at a plain byte with the fill asked for
+    plain_at = {end: count + 1 for count, end in enumerate(encoded.stuffed_end)}
+    starts = {mark.start: mark for mark in encoded.marks}
+    cuts = []
+    for boundary in wanted:
+        for lines in range(1, len(encoded.data) // 16):
+            if 16 * lines in plain_at:
+                fill = 8 * plain_at[16 * lines] - boundary
+                if 0 <= fill < starts[boundary].end - boundary:
+                    cuts.append(lines)
+    return blocks, encoded, cuts
+
+
+def split_lines(case, plan, lines, cuts=()):
+    """Cut a plan's data into packets of a random number of lines each, one ending a line past each cut.
+
+    The cursor values after the packets that end at a cut are kept in plan.holds.
+    """
+    marks = sorted(16 * (cut + 1) for cut in cuts)
+    stops = []
+    plan.holds = set()
+    while not stops or stops[-1] < len(plan.data):
+        position = min((stops[-1] if stops else 0) + 16 * case.rng.randint(*lines), len(plan.data))
+        if marks and position >= marks[0]:
+            position = marks.pop(0)
+            plan.holds.add(len(stops) + 1)
+        stops.append(position)
+    plan.pieces = [plan.data[start:stop] for start, stop in zip([0] + stops, stops)]
+
+
+def unsent(plans):
+    return [plan for plan in plans if plan.cursor < len(plan.chunks())]
+
+
+# Switches that the case must give, about three quarters of those seen on the RTL of DR-25
+NEVER_RUN_SWITCHES = 60
+RESUMED_SWITCHES = 30
+
+
+def switch(case):
+    """Context switches to resumed and never-run segments, for the switch distance that the testbench measures."""
+    upstream = case.upstream
+    rng = case.rng
+    tables = ANNEX_K_TABLES
+    load_tables(upstream, compile_image(tables), annex_k_quant())
+    paired = case.decoders // 2
+
+    # Pairs: two long open segments on each of half the decoders, which switch to one another as
+    # they run low or dry. Fillers that state long lengths take the other decoders' ring space.
+    fillers = []
+    for _ in range(case.decoders - paired):
+        plan = case.plan(tables, case.blocks(MEDIUM, 1))
+        plan.length = 16 * 448
+        fillers.append(plan)
+    pairs = []
+    cuts = {}
+    for _ in range(2 * paired):
+        fills = {mcu: rng.choice((0, 0, 0, rng.randint(1, 12))) for mcu in range(2, 22, 3)}
+        blocks, encoded, segment_cuts = dry_segment(case, tables, 24, fills)
+        plan = case.plan(tables, blocks, encoded=encoded)
+        cuts[plan.number] = segment_cuts
+        pairs.append(plan)
+    placement = first_placement(fillers + pairs, case.decoders)
+    assert sorted(placement[len(fillers):]) == sorted(2 * list(range(len(fillers), case.decoders))), placement
+    upstream.comment("pairs: fillers, then two long segments on each other decoder, sent a few lines at a time")
+    for plan in fillers + pairs:
+        upstream.describe(plan)
+    case.interleave(fillers)
+
+    # A segment whose lines end just past an MCU is held for a few rounds, so that it runs dry there
+    held = {}
+    for plan in pairs:
+        split_lines(case, plan, (1, 4), cuts[plan.number])
+    while unsent(pairs):
+        for plan in unsent(pairs):
+            if held.get(plan.number, 0) > 0:
+                held[plan.number] -= 1
+                continue
+            if plan.cursor == 0 or rng.random() < 0.8:
+                upstream.packet(plan)
+                if plan.cursor in plan.holds:
+                    held[plan.number] = rng.randint(3, 6)
+        upstream.wait(rng.randint(40, 260))
+    case.keep(fillers, pairs)
+    case.expect_idle()
+
+    # Shorts: a long open segment on all but one decoder, and one-MCU segments sent whole between its
+    # lines. Their first bytes hold a stuffed zero, a marker or neither.
+    upstream.comment("shorts: a long segment on seven decoders, one-MCU segments between its lines")
+    filler = case.plan(tables, case.blocks(MEDIUM, 1))
+    filler.length = 16 * 448
+    longs = [case.plan(tables, case.blocks(MEDIUM, 30)) for _ in range(case.decoders - 1)]
+    for plan in [filler] + longs:
+        upstream.describe(plan)
+    case.interleave([filler])
+    for plan in longs:
+        split_lines(case, plan, (1, 3))
+    shorts = []
+    while unsent(longs):
+        for plan in unsent(longs):
+            # Start each long segment with at least 10 lines
+            while plan.cursor == 0 or (sum(map(len, plan.chunks()[:plan.cursor])) < 160 and unsent([plan])):
+                upstream.packet(plan)
+            if unsent([plan]) and rng.random() < 0.7:
+                upstream.packet(plan)
+        for _ in range(rng.randint(1, 3)):
+            kind = rng.randrange(6)
+            if kind < 4:
+                blocks, encoded = stuffed_start(case, tables, kind)
+            elif kind == 4:
+                blocks, encoded = marker_start(case, tables)
+            else:
+                blocks = case.blocks(MEDIUM, 1)
+                encoded = encode_segment(tables, blocks)
+            plan = case.plan(tables, blocks, encoded=encoded)
+            upstream.describe(plan)
+            while unsent([plan]):
+                upstream.packet(plan)
+            shorts.append(plan)
+        upstream.wait(rng.randint(60, 300))
+    placement = first_placement([filler] + longs + shorts, case.decoders)
+    assert None not in placement and placement[0] not in placement[1:], placement
+    case.keep([filler], longs, shorts)
+    upstream.comment("switch plan: at least %d switches to never-run segments and %d to resumed segments" % (
+        NEVER_RUN_SWITCHES, RESUMED_SWITCHES))
+
+
 def reset(case):
     rng = case.rng
     blocks = [case.blocks(MEDIUM, rng.randint(3, 4)) for _ in range(8)]
@@ -1101,6 +1294,7 @@ CASES = {
     "backpressure": (backpressure, 7),
     "quant_reload": (quant_reload, 8),
     "long_codes": (long_codes, 9),
+    "switch": (switch, 11),
 }
 
 
