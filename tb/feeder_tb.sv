@@ -16,6 +16,9 @@ module feeder_tb;
     localparam int REPORT_EVERY         = 5000;
     localparam int LIST_LIMIT           = 8;
     localparam int READY_CYCLE          = 28;
+    localparam int SWITCH_LIMIT         = 9;
+    localparam int DISTANCE_BINS        = 32;
+    localparam int FILL_BINS            = 4;
 
     // Run settings
     string test_name = "";
@@ -26,6 +29,7 @@ module feeder_tb;
     bit gaps = 1'b0;
     bit backpressure = 1'b0;
     bit throughput_run = 1'b0;
+    bit switch_run = 1'b0;
     string figure_name = "";
 
     // Clock, reset and scan
@@ -143,6 +147,43 @@ module feeder_tb;
     real measured_end_ns = 0.0;
     int stall_cycles = 0;
 
+    // Context switch taps, driven by switch_tb
+    bit taps_connected = 1'b0;
+    wire [DECODERS-1:0] tap_active;
+    wire [DECODERS-1:0] tap_first_read;
+    wire [DECODERS-1:0] tap_table_read;
+    wire [DECODERS-1:0] tap_symbol_taken;
+    wire [DECODERS-1:0] tap_shadow_ready;
+    wire [DECODERS-1:0] tap_output_held;
+    wire [DECODERS-1:0][15:0] tap_segment;
+    wire [DECODERS-1:0][6:0] tap_fill;
+
+    // Context switch state of each decoder, in cycles of the monitor
+    int planned_switches [2] = '{-1, -1};
+    int first_read_cycle [DECODERS];
+    int table_read_cycle [DECODERS];
+    int symbol_segment [DECODERS];
+    int symbol_read_cycle [DECODERS];
+    bit idle_since_symbol [DECODERS];
+    int held_cycle [DECODERS];
+    bit shadow_ready_before [DECODERS];
+    int shadow_ready_cycle [DECODERS];
+    int entry_segment [DECODERS];
+    bit entry_waiting [DECODERS];
+    int entry_fill [DECODERS];
+    int entry_ready_cycle [DECODERS];
+    bit segment_started [int];
+
+    // Context switch results, by kind: 0 never run, 1 resumed
+    int switch_count [2] = '{0, 0};
+    int switch_held [2] = '{0, 0};
+    int switch_over [2] = '{0, 0};
+    int switch_longest [2] = '{0, 0};
+    int switch_waited [2] = '{0, 0};
+    string switch_kinds [2] = '{"never-run", "resumed"};
+    int distance_count [2][DISTANCE_BINS];
+    int fill_count [2][FILL_BINS];
+
     // Driver state
     bit resting = 1'b0;
     string activity = "starting";
@@ -214,6 +255,11 @@ module feeder_tb;
             if (word.substr(0, 0) == "#") begin
                 if ($sscanf(text, "# expect_idle after %d completions", count) == 1) begin
                     idle_count = count;
+                end
+                if ($sscanf(text, "# switch plan: at least %d switches to never-run segments and %d to resumed segments",
+                            planned_switches[0], planned_switches[1]) == 2) begin
+                    $display("%s: plan of at least %0d switches to never-run segments and %0d to resumed segments",
+                             path, planned_switches[0], planned_switches[1]);
                 end
                 continue;
             end
@@ -376,6 +422,79 @@ module feeder_tb;
             first_beat_cycle = -1;
             window_start = -1;
             measured_end_cycle = -1;
+        end
+        forget_switches();
+    endtask
+
+    // Clear what the switch monitor knows of the decoders
+    task automatic forget_switches();
+        for (int decoder = 0; decoder < DECODERS; decoder++) begin
+            first_read_cycle[decoder] = -1;
+            table_read_cycle[decoder] = -1;
+            symbol_segment[decoder] = -1;
+            symbol_read_cycle[decoder] = -1;
+            idle_since_symbol[decoder] = 1'b1;
+            held_cycle[decoder] = -1;
+            shadow_ready_before[decoder] = 1'b0;
+            shadow_ready_cycle[decoder] = -1;
+            entry_segment[decoder] = -1;
+            entry_waiting[decoder] = 1'b0;
+            entry_fill[decoder] = 0;
+            entry_ready_cycle[decoder] = -1;
+        end
+        segment_started.delete();
+    endtask
+
+    function automatic int fill_bin(int fill);
+        if (fill == 0) begin
+            return 0;
+        end
+        if (fill < 27) begin
+            return 1;
+        end
+        return (fill <= 56) ? 2 : 3;
+    endfunction
+
+    // Judge one switch: from the last table read of the outgoing segment's last symbol, or from the
+    // cycle in which the incoming segment became ready if that is later, to the table read that
+    // decodes the incoming segment's first symbol
+    task automatic take_switch(int decoder, int outgoing, int incoming);
+        int kind;
+        int start;
+        int distance;
+        bit held;
+        kind = segment_started.exists(incoming) ? 1 : 0;
+        start = symbol_read_cycle[decoder];
+        if (entry_ready_cycle[decoder] > start) begin
+            start = entry_ready_cycle[decoder];
+        end
+        distance = first_read_cycle[decoder] - start;
+        held = held_cycle[decoder] >= start;
+        if (distance < 0) begin
+            fault($sformatf("decoder %0d: switch from segment %04h to segment %04h has no table read after its start",
+                            decoder, outgoing, incoming));
+            return;
+        end
+        if (held) begin
+            switch_held[kind]++;
+            return;
+        end
+        switch_count[kind]++;
+        if (start != symbol_read_cycle[decoder]) begin
+            switch_waited[kind]++;
+        end
+        distance_count[kind][distance < DISTANCE_BINS ? distance : DISTANCE_BINS - 1]++;
+        fill_count[kind][fill_bin(entry_fill[decoder])]++;
+        if (distance > switch_longest[kind]) begin
+            switch_longest[kind] = distance;
+        end
+        if (distance > SWITCH_LIMIT) begin
+            switch_over[kind]++;
+            if (switch_over[0] + switch_over[1] <= LIST_LIMIT) begin
+                $display("FAULT cycle %0d: decoder %0d took %0d cycles from segment %04h to %s segment %04h (window %0d bits), over %0d",
+                         cycle, decoder, distance, outgoing, switch_kinds[kind], incoming,
+                         entry_fill[decoder], SWITCH_LIMIT);
+            end
         end
     endtask
 
@@ -623,6 +742,86 @@ module feeder_tb;
         end
     end
 
+    // Watch every decoder's table reads and symbols for context switches
+    always @(negedge clk) begin : switch_monitor
+        int segment;
+        if (!taps_connected || finished || rst_n !== 1'b1) begin
+            disable switch_monitor;
+        end
+        for (int decoder = 0; decoder < DECODERS; decoder++) begin
+            if (tap_active[decoder] !== 1'b1) begin
+                idle_since_symbol[decoder] = 1'b1;
+                entry_segment[decoder] = -1;
+                continue;
+            end
+            segment = int'(tap_segment[decoder]);
+            if (tap_output_held[decoder] === 1'b1) begin
+                held_cycle[decoder] = cycle;
+            end
+
+            // Window fill at the first lookup after a change of active segment, and the cycle in which
+            // the shadow that became active was first ready
+            if (segment != entry_segment[decoder]) begin
+                entry_segment[decoder] = segment;
+                entry_waiting[decoder] = 1'b1;
+                entry_ready_cycle[decoder] = shadow_ready_cycle[decoder];
+            end
+            if (tap_shadow_ready[decoder] === 1'b1 && !shadow_ready_before[decoder]) begin
+                shadow_ready_cycle[decoder] = cycle;
+            end
+            shadow_ready_before[decoder] = tap_shadow_ready[decoder] === 1'b1;
+            if (entry_waiting[decoder] && tap_first_read[decoder] === 1'b1) begin
+                entry_fill[decoder] = int'(tap_fill[decoder]);
+                entry_waiting[decoder] = 1'b0;
+            end
+
+            // A symbol is decoded by the last first-level read before it is taken
+            if (tap_symbol_taken[decoder] === 1'b1) begin
+                if (symbol_segment[decoder] >= 0 && segment != symbol_segment[decoder]
+                        && !idle_since_symbol[decoder]) begin
+                    take_switch(decoder, symbol_segment[decoder], segment);
+                end
+                symbol_segment[decoder] = segment;
+                symbol_read_cycle[decoder] = table_read_cycle[decoder];
+                idle_since_symbol[decoder] = 1'b0;
+                segment_started[segment] = 1'b1;
+            end
+            if (tap_first_read[decoder] === 1'b1) begin
+                first_read_cycle[decoder] = cycle;
+            end
+            if (tap_table_read[decoder] === 1'b1) begin
+                table_read_cycle[decoder] = cycle;
+            end
+        end
+    end
+
+    // Print the switch distances and judge them against the limit and the case's plan
+    task automatic report_switches();
+        string line;
+        for (int kind = 0; kind < 2; kind++) begin
+            line = "";
+            for (int distance = 0; distance < DISTANCE_BINS; distance++) begin
+                if (distance_count[kind][distance] > 0) begin
+                    line = {line, $sformatf(" %0d:%0d", distance, distance_count[kind][distance])};
+                end
+            end
+            $display("switch: %0d to %s segments (%0d counted from the incoming segment's readiness), longest %0d cycles, %0d over %0d, %0d more with the output held",
+                     switch_count[kind], switch_kinds[kind], switch_waited[kind], switch_longest[kind],
+                     switch_over[kind], SWITCH_LIMIT, switch_held[kind]);
+            $display("switch: %s distances in cycles:%s", switch_kinds[kind], line == "" ? " none" : line);
+            $display("switch: %s window fill at the first lookup: %0d empty, %0d of 1 to 26 bits, %0d of 27 to 56, %0d of 57 to 64",
+                     switch_kinds[kind], fill_count[kind][0], fill_count[kind][1], fill_count[kind][2], fill_count[kind][3]);
+            if (switch_over[kind] > 0) begin
+                fault($sformatf("%0d switches to %s segments took more than %0d cycles, the longest %0d",
+                                switch_over[kind], switch_kinds[kind], SWITCH_LIMIT, switch_longest[kind]));
+            end
+            if (switch_run && switch_count[kind] < planned_switches[kind]) begin
+                fault($sformatf("%0d switches to %s segments, fewer than the %0d planned",
+                                switch_count[kind], switch_kinds[kind], planned_switches[kind]));
+            end
+        end
+    endtask
+
     // Drive inputs 1 ps after the rising edge and sample at the falling edge, so
     // that every simulator sees the same values whatever its order of events.
     task automatic next_drive();
@@ -700,6 +899,7 @@ module feeder_tb;
         gaps = test_name != "workload" && test_name != "sparse";
         backpressure = test_name == "backpressure";
         throughput_run = test_name == "workload" || test_name == "sparse";
+        switch_run = test_name == "switch";
         figure_name = (test_name == "sparse") ? "sparse_symbols_per_kcycle_per_decoder" : "symbols_per_kcycle_per_decoder";
         gap_state = seed_random(seed, 32'h5eed_0003);
         case_folder = {"tests/cases/", test_name};
@@ -718,14 +918,22 @@ module feeder_tb;
         $display("case %s: %0d ingress lines with %0d beats and %0d resets, %0d writes, %0d completions, %0d symbols",
                  case_folder, script.size(), beat_count, total_resets - 1, line_data.size(), completions.size(),
                  stat_symbols);
+        if (switch_run && (planned_switches[0] < 0 || planned_switches[1] < 0)) begin
+            fault("the switch case states no plan of switches");
+        end
         if (fault_count > 0) begin
             end_run();
         end
+        forget_switches();
 
         // Reset from power-up
         $display("cycle %0d: reset 1 of %0d for %0d cycles", cycle, total_resets, INITIAL_RESET_CYCLES);
         apply_reset(INITIAL_RESET_CYCLES);
         fresh_reset = 1'b1;
+        if (switch_run && !taps_connected) begin
+            fault("the switch run measures table reads inside the partitions, build it with the top switch_tb");
+            end_run();
+        end
         resets_done = 1;
 
         // Drive every step
@@ -842,6 +1050,11 @@ module feeder_tb;
                     first_fault = "no throughput figure";
                 end
             end
+        end
+
+        // Context switches
+        if (taps_connected) begin
+            report_switches();
         end
 
         // Verdict
