@@ -1,6 +1,6 @@
 # Own checks
 
-.PHONY: own-checks own-checks-part check-scripts \
+.PHONY: own-checks own-checks-part check-scripts switch-check \
 	scan-shift-part utilization-part vt-share-part hold-share-part \
 	scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
 	hold-share-final-part hold-share-top clock-arrivals flat-timing
@@ -53,7 +53,7 @@ hold-share-part: $(PART_BUILD)/$(PART).def
 
 # Checks of the final layouts of both levels
 # Their inputs come from the sign-off runs, so a missing one fails in the script rather than starting a build.
-own-checks: xcheck scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
+own-checks: xcheck switch-check scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
 	hold-share-final-part hold-share-top clock-arrivals flat-timing
 
 # Four-state reset check of the RTL, and its failure when reset is released too early
@@ -62,6 +62,24 @@ xcheck:
 
 xcheck-bad:
 	! python3 scripts/xcheck.py --release-early --out $(BUILD_DIR)/bench/xcheck-bad
+
+# Context switch distances, measured by run switch through its own top, which the sign-off bench can't take
+# The run reads the symbol loops' table reads inside the partitions, and the
+# sign-off bench allows no such reference and twelve runs at most.
+SWITCH_DIR := $(BUILD_DIR)/bench/switch
+switch-check:
+	@mkdir -p $(SWITCH_DIR)
+	@python3 -c "import glob, json; design = json.load(open('design.json')); \
+		print('\n'.join(design['files'] + sorted(glob.glob('sram/*.sv')) + design['bench']['files'] + ['tb/switch_tb.sv']))" \
+		>$(SWITCH_DIR)/files.f
+	@echo "switch: building the bench with top switch_tb"
+	@$(PIN) verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top-module switch_tb \
+		--Mdir $(SWITCH_DIR)/obj -o switch_tb -f $(SWITCH_DIR)/files.f >$(SWITCH_DIR)/build.log 2>&1 \
+		|| { tail -20 $(SWITCH_DIR)/build.log; exit 1; }
+	@echo "switch: running +test=switch"
+	@$(SWITCH_DIR)/obj/switch_tb +test=switch +period_ns=1.111 >$(SWITCH_DIR)/run.log 2>&1; status=$$?; \
+		grep -E '^(switch|summary|BENCH)' $(SWITCH_DIR)/run.log; \
+		test $$status -eq 0 && grep -q '^BENCH PASS' $(SWITCH_DIR)/run.log
 
 scan-shift-final-part:
 	$(call run_check,scan_shift_final_part,$(scan_shift) --netlist $(PART_FINAL_NETLIST) --top $(PART) --chains 8 \
