@@ -67,24 +67,66 @@ their test enable on ``scan_en``.
 Floorplan
 ---------
 
-Partition. The partition is a rectangle of 114.0 by 170.6 um (aspect 1.496),
-with every port on its north edge on M5. Its seven macros take 7,690 um2: four
-``fakeram_256x128`` of 16.7 by 84 um, one ``fakeram7_64x256`` of 33.3 by
-46.8 um, one ``fakeregfile_64x64`` of 8.4 by 28 um and one
-``fakeregfile_128x64`` of 8.4 by 33.6 um. The four 256x128 macros stand in
-two columns against the west and east edges, two each, mirrored so that their
-pins face the core. The lookup pair stands in the north half beside the
-symbol loop, and the segment buffer pair in the south half beside fetch. The
-context RAM stands along the south edge between the columns. The two register
-files stand in the north half beside dequantize and block out, which leaves
-the south row room for its pin channels. Utilization counts cells and macros
-over the core on the routed partition, and the requirements ask for 54%. The
-two columns of 84 um macros need 168 um of height, and the 1.5:1 limit then
-needs at least 112 um of width, so with the logic at about half its planned
-size the routed partition comes to 51.8%. A south row of the four macros in
-facing pairs would allow 54%, at the cost of the pin channels that DR-10
-protects, and is not built. Partitions route on M1 to M5 and bring their supply straps out on
-M5.
+Partition. The partition is a rectangle of 113.184 by 164.160 um
+(18,580 um2, aspect 1.450), with every port on its north edge on M5. Its
+seven macros take 7,690 um2: four ``fakeram_256x128`` of 16.72 by 84 um, one
+``fakeram7_64x256`` of 33.25 by 46.8 um, one ``fakeregfile_64x64`` of 8.36
+by 28 um and one ``fakeregfile_128x64`` of 8.36 by 33.6 um. Every macro has
+its pins on its west edge in R0, so a mirrored (MY) macro faces east. Macros
+are never rotated.
+
+The four 256x128 macros stand in a south row as two facing pairs, each with
+its pins on a channel between its two macros. The lookup pair stands in the
+west and the segment buffer pair in the east, and the inner macros of the
+pairs stand back to back at the middle. The context RAM stands in the
+northwest corner facing east, so that the band above the row stays open
+from one channel's mouth to the other for the context manager, between the
+symbol loop, fetch and the link receiver. The symbol loop's registers settle
+beside the context manager, and the lookup pair under them keeps the lookup
+clock within 15 ps of theirs. With the pairs exchanged, the lookup macros
+were clocked 25.1 ps after a loop register at SS (run
+floorplan-part-south-row). The register files stand against the east edge
+facing the core, the quantization file low beside dequantize and the
+coefficient file high beside block out, under the east end of the beat
+pins. The pins run from 2 um east of the context RAM, because no wire can
+turn over a macro, to 20 um from the northeast corner.
+
+====================  ======================================  ===========  ==================
+Macro                 Instance                                Orientation  Lower left (um)
+====================  ======================================  ===========  ==================
+lookup, first level   ``u_engine.u_first_level.u_macro``      MY           0, 0
+lookup, second level  ``u_engine.u_second_level.u_macro``     R0           39.852, 0
+segment buffer, even  ``u_engine.u_segment_even.u_macro``     MY           56.592, 0
+segment buffer, odd   ``u_engine.u_segment_odd.u_macro``      R0           96.444, 0
+context slots         ``u_engine.u_context_memory.u_macro``   MY           0, 117.360
+quantization          ``u_quant_table.u_macro``               R0           104.814, 85.824
+coefficient blocks    ``u_coef_blocks.u_macro``               R0           104.814, 128.496
+====================  ======================================  ===========  ==================
+
+Each pin channel is 23.132 um wide. Every signal of a row macro leaves its
+channel northward on M3 and M5, because M1 to M4 are blocked over the macros
+and M5 runs north and south. A pair has 534 pins on its channel. The 128 write
+data pins of its two macros carry the same link data at equal heights and
+join across the channel, so 405 wires leave it: 256 of read data, 128 of
+write data, 16 of address, 4 enables and the clock. M3 and M5 give 48.6
+vertical tracks per um, and the grid's straps with their via stacks take
+about 13% of them, which leaves 42.2. At the 80% track use of DR-10 the 405
+wires need 12.0 um, and the rest of the channel holds the read logic of
+fetch and of the lookup. The row carries none of the context RAM's 521 pins
+or the register files' 418, which open onto the middle.
+
+The width is the four macros' 66.88 um and the two channels, and the height
+the row's 84 um, a middle band of 33.36 um and the context RAM's 46.8 um.
+Both sides lie on the grid of rows and M4 tracks (2.16 um) and of sites and
+M5 tracks (0.432 um), so that mirrored copies stay on the top's tracks.
+Utilization counts cells and macros over the core on the routed partition,
+and the requirements ask for 54%. The 10,082 um2 of the routed partition at
+RTL freeze give 54.3% of this outline, which lies under the 18,700 um2 of the
+sign-off limits. The floorplan check allows at most 54% on the placed
+partition, where 9,973 um2 read 53.7%, and global routing ends at 10,066 um2,
+54.2% (run floorplan-part-south-row). With the top's present channels and
+margins the outline gives a top box of about 648.9 by 368.8 um (1.76 to 1).
+Partitions route on M1 to M5 and bring their supply straps out on M5.
 
 Top. The top is an L inside a box of 653.2 by 381.8 um (1.711 to 1). Its
 northeast corner, 40% of the width and half the height, belongs to the NPU
@@ -211,7 +253,7 @@ test, named in its commit and in runs/. The outline is frozen with it:
 ==============================  =======================================
 Item                            Frozen value
 ==============================  =======================================
-partition outline               114.048 x 170.640 um (aspect 1.496)
+partition outline               113.184 x 164.160 um (aspect 1.450)
 top bounding box                653.184 x 381.780 um (1.711 to 1)
 notch                           east of x 391.878 um, north of y 190.890 um
 channels                        11.664 um between columns, 11.880 um

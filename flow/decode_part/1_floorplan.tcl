@@ -51,20 +51,30 @@ lassign [master_size fakeram7_64x256] context_width context_height
 lassign [master_size fakeregfile_64x64] quant_width quant_height
 lassign [master_size fakeregfile_128x64] coefficient_width coefficient_height
 
-# Place the 256x128 columns against the west and east edges
-# Their pins are on the west side, so the west column is mirrored to face the core.
+# Place the 256x128 RAMs in a south row of two facing pairs
+# The lookup pair stands in the west, under the context RAM, because the
+# symbol loop's registers settle beside the context manager and the lookup
+# clock must stay within 15 ps of theirs. The segment buffer pair stands in
+# the east. The pins are on the west side in R0, so the west RAM of each
+# pair is mirrored and both face the pair's channel. The inner RAMs stand
+# back to back at the middle.
 set site_width 0.054
 set track_pitch 0.048
 set east_x [expr {floor(($die_width - $ram_width) / $site_width) * $site_width}]
-set north_y [expr {$die_height - $ram_height}]
-place_macro -macro_name [lindex $lookup_rams 0] -location [list 0 $north_y] -orientation MY
-place_macro -macro_name [lindex $segment_rams 0] -location {0 0} -orientation MY
-place_macro -macro_name [lindex $lookup_rams 1] -location [list $east_x $north_y] -orientation R0
+set inner_west_x [expr {floor(($die_width / 2 - $ram_width) / $site_width) * $site_width}]
+set inner_east_x [expr {ceil(($inner_west_x + $ram_width) / $site_width) * $site_width}]
+place_macro -macro_name [lindex $lookup_rams 0] -location {0 0} -orientation MY
+place_macro -macro_name [lindex $lookup_rams 1] -location [list $inner_west_x 0] -orientation R0
+place_macro -macro_name [lindex $segment_rams 0] -location [list $inner_east_x 0] -orientation MY
 place_macro -macro_name [lindex $segment_rams 1] -location [list $east_x 0] -orientation R0
+puts [format "floorplan: pin channels %.3f um (lookup) and %.3f um (segment buffers)" \
+    [expr {$inner_west_x - $ram_width}] [expr {$east_x - $inner_east_x - $ram_width}]]
 
-# Place the context RAM on the south edge between the columns
-set context_x [expr {round(($die_width - $context_width) / 2 / $site_width) * $site_width}]
-place_macro -macro_name $context_ram -location [list $context_x 0] -orientation R0
+# Place the context RAM in the northwest corner, its pins facing east
+# Above the row the middle then stays open from one channel's mouth to the
+# other, for the context manager between the symbol loop, fetch and the link
+# receiver. The RAM's top edge is the die's, so no rail runs above it.
+place_macro -macro_name $context_ram -location [list 0 [expr {$die_height - $context_height}]] -orientation MY
 
 # Return the M4 track at or just below y that keeps a macro of this height clear of the rails beyond its edges
 # The register files are no whole number of rows high. The grid's via stacks
@@ -85,20 +95,20 @@ proc clear_of_rails {y height} {
     error "no place clear of the rails below $y for a macro $height um high"
 }
 
-# Place the register files in the north half, under the band for the link and block-out logic
-# A channel of 14 um is left for the pins of each lookup column.
-set band_height 30.0
-set channel_width 14.0
-set quant_x [expr {ceil(($ram_width + $channel_width) / $site_width) * $site_width}]
-set quant_y [clear_of_rails [expr {$die_height - $band_height - $quant_height}] $quant_height]
-set coefficient_x [expr {floor(($east_x - $channel_width - $coefficient_width) / $site_width) * $site_width}]
-set coefficient_y [clear_of_rails [expr {$die_height - $band_height - $coefficient_height}] $coefficient_height]
-place_macro -macro_name $quant_regfile -location [list $quant_x $quant_y] -orientation MY
-place_macro -macro_name $coefficient_regfile -location [list $coefficient_x $coefficient_y] -orientation R0
+# Place the register files against the east edge, facing the core
+# The quantization file stands low beside dequantize, east of the segment
+# buffer channel's mouth, and the coefficient file high beside block out,
+# under the east end of the beat pins. A gap of 2 um from the row and from
+# the north edge keeps rows with rails and taps around them.
+set regfile_gap 2.0
+set regfile_x [expr {floor(($die_width - max($quant_width, $coefficient_width)) / $site_width) * $site_width}]
+set quant_y [clear_of_rails [expr {$ram_height + $regfile_gap}] $quant_height]
+set coefficient_y [clear_of_rails [expr {$die_height - $regfile_gap - $coefficient_height}] $coefficient_height]
+place_macro -macro_name $quant_regfile -location [list $regfile_x $quant_y] -orientation R0
+place_macro -macro_name $coefficient_regfile -location [list $regfile_x $coefficient_y] -orientation R0
 
 # Keep cells 2 um off the sides of every macro, where its pins are
-# Above and below a macro rows run on, since the rails in the gap of each
-# column join its straps to the grid and the taps there must stay legal.
+# Above and below a macro, where it has no pins, rows run on.
 set halo 2.0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

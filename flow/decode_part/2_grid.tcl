@@ -5,9 +5,9 @@ source flow/common/stage.tcl
 open_stage $build_dir/1_floorplan.odb
 
 # Place taps, cutting rows 2 um beside the macros
-# Rows run on right above and below macros, so that the gap between the two
-# RAMs of a column holds rails. A pitch of 20 um keeps every cell within the
-# kit's 30 um of a tap.
+# Rows run on right above and below macros, so that the rows over the south
+# row and around the register files hold rails and taps. A pitch of 20 um
+# keeps every cell within the kit's 30 um of a tap.
 tapcell -distance 20 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x 2.0 -halo_width_y 0.0
 
