@@ -125,12 +125,16 @@ foreach layer [$tech getLayers] {
 
 # Trim the rows under the notch
 # The tap step cuts rows around macros but not around blockages, so rows that
-# reach into the notch are cut back to its west edge here. The band's top row
-# goes too, because its upper rail would lie half inside the notch.
+# reach into the notch are cut back to its west edge here. The band's top
+# three rows go too. The upper rail of the first would lie half inside the
+# notch, and the grid's M5 straps stop short of the notch pins, so the VDD
+# rail of the next two joined only 5 of 49 straps and their cells saw the
+# largest static drop of the top.
 lassign $notch_box notch_x_dbu middle_y_dbu
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] < $middle_y_dbu || [$box xMax] <= $notch_x_dbu} {
+    if {[$box yMax] <= $middle_y_dbu - 3 * $row_height || [$box xMax] <= $notch_x_dbu} {
         continue
     }
     set row_site [$row getSite]

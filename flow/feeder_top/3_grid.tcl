@@ -5,13 +5,15 @@ source flow/common/stage.tcl
 open_stage $build_dir/2_pins.odb
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
 # Find the band under the notch
 # It runs from the top of the bottom row of partitions to the notch.
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
-        set middle_y [expr {[[$blockage getBBox] yMin] / double($dbu)}]
+        set notch [$blockage getBBox]
+        set middle_y [expr {[$notch yMin] / double($dbu)}]
     }
 }
 set band_y 0
@@ -54,6 +56,30 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -o
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch $mesh_pitch -offset 2.0 \
     -starts_with POWER
 
+# Strap the bottom margin
+# The mesh's lowest pair lies over the bottom partitions, so the margin's M5
+# straps, which stop at the partitions' halos, had no way up, and its rows
+# drew their current along the rails from the channels.
+set die_y [expr {[[$block getDieArea] yMin] / double($dbu)}]
+set margin_pair [expr {$die_y + 0.9}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch \
+    -offset [expr {$margin_pair - $core_y}] -number_of_straps 1 -starts_with POWER
+
+# Strap the top of the band under the notch
+# The tensor port registers fill the band's upper half, up to 10 um from the
+# mesh pair, and their current came down the band's thin M5 straps. A second
+# pair just under the notch feeds them. It is 1 um wide, since the grid
+# builder drops 1.6 um straps this close to the notch and the mesh pair below.
+# West of the notch the same rows hold the top partitions' pin edge, so an
+# obstruction keeps the pair out there while the grid is made.
+set notch_x [expr {[$notch xMin] / double($dbu)}]
+set band_top_pair [expr {$middle_y - 3.9}]
+set band_guard [odb::dbObstruction_create $block [$tech findLayer M8] [[$block getDieArea] xMin] \
+    [expr {round(($band_top_pair - 0.8) * $dbu)}] [expr {round($notch_x * $dbu)}] \
+    [expr {round(($band_top_pair + 2.8) * $dbu)}]]
+add_pdn_stripe -grid top -layer M8 -width 1.0 -spacing 1.0 -pitch $mesh_pitch \
+    -offset [expr {$band_top_pair - $core_y}] -number_of_straps 1 -starts_with POWER
+
 # Join the layers
 # The cut pitches keep the V6 and V8 arrays at their spacing rules, which the
 # default arrays break above M6. An M5 to M8 stack of the full 1.6 um strap
@@ -72,6 +98,7 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition 
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
+odb::dbObstruction_destroy $band_guard
 
 # Check that every supply shape reaches the mesh
 check_power_grid -net VDD -floorplanning
