@@ -60,22 +60,7 @@ global_route -start_incremental
 # and left setup at -132.5 ps where it came to -11.5 ps without it (run
 # route-top-mesh-offset). The scan enable is held at 0 in mode func, so its
 # repair costs that mode no time.
-set scan_enable {}
-set front [list [[$block findBTerm scan_en] getNet]]
-while {[llength $front]} {
-    set next {}
-    foreach net $front {
-        if {[dict exists $scan_enable [$net getName]]} continue
-        dict set scan_enable [$net getName] $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                lappend next [[$inst findITerm Y] getNet]
-            }
-        }
-    }
-    set front $next
-}
+set scan_enable [scan_enable_nets]
 set limited {}
 foreach limit {-max_slew -max_capacitance} {
     with_output_to_variable text {report_check_types $limit -violators}
@@ -93,17 +78,7 @@ foreach limit {-max_slew -max_capacitance} {
         }
     }
 }
-set held {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $limited [$net getName]]} {
-        $net setDoNotTouch 1
-        lappend held $net
-    }
-}
-repair_design {*}$layout_repair_case_ports
-foreach net $held {
-    $net setDoNotTouch 0
-}
+repair_nets_alone $limited {*}$layout_repair_case_ports
 puts "route: [dict size $limited] of the scan enable's [dict size $scan_enable] nets over a slew or load limit repaired"
 
 # Repair hold, and setup only where it fails, changing as few cells as it can

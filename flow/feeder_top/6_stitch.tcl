@@ -83,8 +83,16 @@ foreach port [$block getBTerms] {
     }
 }
 
-# Repair slew and load, the scan enable included
+# Buffer the scan enable as a tree of short nets
+# Placement prices every layer alike, and scan enable nets that it buffered
+# over 250 um came out of the route with slews up to 1.6 ns. With wires of at
+# most 60 um and a third of each limit in hand, the tree keeps its slews
+# within the limit on the thin layers too.
 estimate_parasitics -placement
+repair_nets_alone [scan_enable_nets] {*}$layout_repair_case_ports -max_wire_length 60 \
+    -slew_margin 30 -cap_margin 20
+
+# Repair slew and load of the other nets
 repair_design {*}$layout_repair_case_ports
 
 # Legalize the placement

@@ -74,3 +74,40 @@ proc join_groups {} {
     }
     puts "floorplan: $joined buffers joined the fences of the units they serve"
 }
+
+# Find the scan enable's nets, from its port through the buffers and inverters that drive its loads
+proc scan_enable_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set front [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            if {[dict exists $nets [$net getName]]} continue
+            dict set nets [$net getName] $net
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return $nets
+}
+
+# Repair slew and load on these nets alone, with every other net held as it is
+proc repair_nets_alone {nets args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design {*}$args
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
