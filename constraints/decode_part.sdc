@@ -40,7 +40,10 @@ foreach port [all_inputs] {
 if {![info exists ::env(TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# Load each output with the budget that the top keeps its nets within
+# The top repairs the nets on the partitions' outputs to a fifth under the
+# 23.04 fF that a register's output allows, and times them as routed.
+set_load 20 [all_outputs]
 
 # Port budgets
 #
