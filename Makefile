@@ -46,6 +46,7 @@ views-part: $(PART_BUILD)/$(PART).gds $(PART_BUILD)/$(PART).lef $(PART_BUILD)/$(
 include tools/tools.mk
 -include flow/feeder_top.mk
 include scripts/checks.mk
+include flow/handoff.mk
 include protocol/model.mk
 
 # GDS of the routed partition, from the kit's cell layouts; the macros have none and stay empty
