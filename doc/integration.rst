@@ -1,31 +1,129 @@
 Integration notes
 =================
 
-These notes are for you if you place the feeder in a chip. The ports and
-protocols are given in the feeder interface page, and the floorplan, clocking
-and budgets in the plan.
+The feeder is one hard block of your chip, ``feeder_top``, which holds eight
+placed ``decode_part`` partitions and the top logic between them. It is
+L-shaped, so that the NPU tensor buffer can take its northeast corner, and it
+is delivered as the views that ``make handoff`` writes to ``build/handoff``.
+These notes are for you if you place it. The ports and protocols are given in
+the feeder interface page, and the floorplan, clocking and budgets in the
+plan. Unless a figure names another run, it comes from run handoff-views
+(the run record of that name), on the routed layouts of commit ``f099705``,
+which are those of runs route-top-mesh-offset and signoff-part-frozen.
 
-Placement in the chip
----------------------
+Outline
+-------
 
-The feeder is an L-shaped block. Its northeast corner, 40% of the width and
-half the height, is left for the NPU tensor buffer: the feeder places and
-routes nothing there. The tensor and completion ports sit on the notch's
-horizontal inner edge, facing the tensor buffer. Ingress, reset and scan
-ports sit on the west edge near the middle line, and the clock port at the
-middle of the south edge, where the chip's clock spine reaches it. The feeder
-routes signals on M1 to M7 and uses M8 and M9 for its power mesh, which you
-feed from bumps on M9 about 50 um apart for each rail.
+The block's box is 653.184 by 381.780 um, with its origin at the southwest
+corner. The notch is the part east of x 391.878 um and north of y 190.890 um,
+a box of 261.306 by 190.890 um. The feeder places, routes and connects
+nothing there: no cell, wire, pin, obstruction or supply strap. The L
+therefore covers 199,491.9 um2 of the 249,372.6 um2 box. Its corners, in um,
+are:
+
+=====  =========  =========
+Point  x          y
+=====  =========  =========
+1      0          0
+2      653.184    0
+3      653.184    190.890
+4      391.878    190.890
+5      391.878    381.780
+6      0          381.780
+=====  =========  =========
+
+Each view draws the L in its own way. The abstract gives it as two boxes on
+the ``OVERLAP`` layer, and obstructs the same two boxes on M1 to M8. The
+kit's technology LEF has the ``OVERLAP`` layer commented out, so your
+technology LEF must define it (``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP``),
+or your tool warns of an undefined layer and drops the outline. The GDS
+files carry the L as one six-point polygon on layer 235/0, the layer on which
+the kit's DEF reader draws the die. The DEF of the routed top, which is not a
+hand-off view, still has a rectangular die with the notch blocked on every
+layer.
+
+Pins
+----
+
+Every signal pin sits on one of three edges. Check them against your
+floorplan with the table below, whose figures are read from the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+   * - ``s_axis_*``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+       (293 pins)
+     - west
+     - M4, M6
+     - y 166.9 to 214.8 um, around the middle line at 190.9 um
+   * - ``tbuf_*``, ``cpl_*`` (561 pins)
+     - notch, horizontal inner edge
+     - M5
+     - x 392.8 to 634.8 um at a pitch of 0.432 um, each pin 0.6 um long
+       and ending 0.1 um below y 190.890 um
+   * - ``clk``
+     - south
+     - M7
+     - x 326.592 to 326.624 um, the middle of the edge
+
+Along the notch edge the pins run ``tbuf_data`` (x 392.8 to 613.6 um),
+``tbuf_addr``, ``tbuf_valid``, ``tbuf_ready``, then the completion ports up
+to x 634.8 um. The west pins lie within 24 um of the middle line. In the
+abstract the pins stand inside the obstructed L on their own layers, as in
+the partition's abstract, so your router reaches them from the edge they
+stand on.
 
 Clock
 -----
 
-Drive ``clk`` from the spine at the south edge. The feeder's insertion delay
-from that port to every register and SRAM clock pin is at most 595 ps, so that
-the tensor port's registers match the NPU's tree. The hand-off report of
-clock arrivals gives the earliest and latest arrival at every register and
-SRAM clock pin, from the flat extracted run. Port budgets count from the mean
-arrival at the port registers.
+Drive ``clk`` from the chip spine at the middle of the south edge. Inside, it
+rises over the middle partition of the bottom row on M7 to a root buffer in
+the middle channel and spreads east and west along the middle line. The
+specification limits the insertion delay to 595 ps at every register and
+SRAM clock pin through both levels, so that the tensor port's registers can
+be matched to the NPU's tree. Match your tree to the arrivals at those port
+registers, which the flat extracted run of handoff-views gives as follows
+(without derates):
+
+==========================================  =================  =================
+Pins                                        SS                 FF
+==========================================  =================  =================
+tensor and completion port registers (562)  466.2 to 507.5 ps  303.8 to 330.3 ps
+every register and SRAM clock pin (49,249)  up to 568.6 ps     up to 404.9 ps
+spread across both levels                   137.4 ps           119.1 ps
+spread inside a partition                   at most 41 ps      at most 24 ps
+==========================================  =================  =================
+
+The spread across both levels is over its 100 ps limit at both corners, and
+is open. The sign-off run signoff-top-routed, which extracts the same layout
+with its own parasitics, read 593.4 ps of insertion delay and a spread of
+152.1 ps at SS. The two runs extract the same layout differently, so allow
+for about 25 ps between them. The per-pin table is the hand-off view ``clock_arrivals.tsv``.
+
+Each timing model carries its clock insertion as clock tree path arcs on
+``clk``, so a tree builder that reads them balances the block. At the
+smallest input slew the models give:
+
+===============  =================  =================  =================
+Model            SS                 TT                 FF
+===============  =================  =================  =================
+``feeder_top``   415.3 to 551.5 ps  328.8 to 449.1 ps  278.8 to 397.5 ps
+``decode_part``  155.2 to 187.0 ps  118.6 to 142.1 ps  97.9 to 116.8 ps
+===============  =================  =================  =================
+
+These are rising-edge figures. The partition's count from its own clock pin,
+which the top's tree reaches about 280 ps after the feeder's clock pin (the
+plan's share).
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the port registers. In
+mode ``func`` they are:
 
 =====================  ==============  ==========================
 Ports                  Outside budget  Source
@@ -33,8 +131,35 @@ Ports                  Outside budget  Source
 ``s_axis_*``           555 ps          the distant router
 ``tbuf_*``, ``cpl_*``  445 ps          the adjacent NPU
 other ports            555 ps
-every port, ``shift``  4.0 ns
 =====================  ==============  ==========================
+
+In mode ``shift`` every port has 4.0 ns of the 10 ns scan clock. Minimum
+delays are 0 ps in both modes. Inside the feeder, each partition port has
+700 ps outside the partition in ``func`` and 4.0 ns in ``shift``, with 376 ps
+left inside (the plan derives the split). The hand-off constraints of both
+levels hold these budgets with the reference register of each mean arrival
+written out (``-reference_pin``).
+
+Supply
+------
+
+The feeder's power mesh is on M8 and M9. Pairs of 1.6 um straps repeat every
+10.8 um on both layers, and the M9 straps are the supply pins of the
+abstract: 61 for ``VDD`` and 60 for ``VSS``, none of them in the notch.
+Connect your grid or bumps to the M9 straps. The feeder's own drop was
+measured from modelled bump sites on M9, 76 for ``VDD`` and 69 for ``VSS``
+about 54 um apart, with one of each rail over every partition's south macro
+row. If your grid lands on the straps more sparsely, the feeder's drop grows.
+
+The specification allows 3% of static IR drop per rail, and in a hierarchy
+the drops of the levels add. The feeder's 3% is split as 0.5% in the
+partition and 2.5% at the top, both measured from the M9 bump sites. The
+drop in your grid from the supply to those sites is outside the feeder's
+budget, so you must hold it to what your chip's limit leaves after the
+feeder's 3%. Note that the feeder does not meet its own share yet: sign-off
+measured 0.464% in the partition (signoff-part-frozen) and 9.79% on ``VDD``
+and 3.90% on ``VSS`` at the top (signoff-top-routed). Plan your grid against
+those figures until the top's drop is closed.
 
 Reset sequence
 --------------
@@ -49,10 +174,13 @@ Follow these steps after every reset of the feeder:
    sampled high as edge 0, it is high from the cycle after edge 27, so the
    first beat is taken at edge 28.
 3. Load the Huffman image and every quantization slot that your descriptors
-   will name. Reset cleared every table valid flag, and a descriptor that needs
-   a table that is not valid is rejected.
+   will name, before the first descriptor. Reset cleared every table valid
+   flag, and a descriptor that needs a table that is not valid is rejected.
 4. Send again every segment that had no completion before the reset. Tensor
    writes and completions that had not been transferred at the reset are lost.
+
+``tbuf_valid`` and ``cpl_valid`` are low from the edge at which
+``s_axis_tready`` falls until the feeder has new output.
 
 Upstream rules
 --------------
@@ -77,21 +205,132 @@ order of completions, and of tensor writes of different segments, is free.
 Scan
 ----
 
-Scan has 72 chains, 8 of the top's own on ``scan_in[7:0]`` and
-``scan_out[7:0]``, and 8 for each partition *i* on bits 8i+15 to 8i+8. Each
-partition chain passes a port register at the west edge on the way in and on
-the way out, so it is two registers longer at the top's ports than inside the
-partition. Every scan flop has only an inverted output, so each chain inverts
-at every flop. Hold ``scan_en`` at 0 in mission mode.
+Scan has 72 chains. The top's own 8 chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``, and partition *i* has its 8 chains on bits 8i+15 to 8i+8.
+Each partition chain passes a plain port register at the west edge on the
+way in and another on the way out, 128 port registers in all, so it is two
+registers longer at the top's ports than inside the partition. Every scan
+flop has only an inverted output, so a chain inverts once for each scan flop,
+and the port registers do not invert. Hold ``scan_en`` at 0 in mission mode.
+The lengths below were traced through the hand-off netlists of both levels
+by the scan shift check's tracer (run handoff-views; the shift itself was
+not simulated in that run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Length
+     - Inverting
+   * - 0
+     - top scan flops
+     - 2,743
+     - yes
+   * - 1 to 6
+     - top scan flops
+     - 2,751
+     - yes
+   * - 7
+     - top scan flops
+     - 2,752
+     - no
+   * - 8i+8, 8i+10, 8i+13
+     - 422 scan flops and 2 port registers
+     - 424
+     - no
+   * - 8i+9, 8i+11, 8i+12, 8i+14, 8i+15
+     - 423 scan flops and 2 port registers
+     - 425
+     - yes
+
+All 49,049 scan flops of both levels lie on a chain.
 
 Hand-off views
 --------------
 
-The hand-off views are the partition's LEF abstract and its Liberty timing
-models for SS, TT and FF, each written in a session of its own from
-constraints without a driving cell; the partition constraints with their port
-budgets; the GDS of the partition, of the top and of the flat merge; the
-netlists, SPEF and SDC of both levels; and the report of clock arrivals from
-the flat extracted run. The Makefile builds those of the partition; the top's
-come with its routed layout, which is not built yet. The run records say which
-views have been built, and from which run.
+``make handoff`` builds the views from a routed build folder (the final
+databases of both levels and the partition's own views), reads each one back
+into the tool that takes it, and fails on any error that the tool reports.
+The partition's views are copies of its own targets (``views-part`` and
+``route-part``). The top's are written from its final database. Each timing
+model is written in a session that holds one corner alone, because with
+several corners loaded every model gets the slow corner's clock-to-output.
+The constraints for the models have no port driver, because a model counts
+the driver into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Read back
+   * - ``decode_part/decode_part.lef``
+     - the partition's abstract writer, with every layer in use obstructed
+     - openroad, with a small top that instantiates the block
+   * - ``decode_part/decode_part_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one corner a session, from constraints without the port driver
+     - openroad, with the abstract: every pin found in the model, clock
+       insertion printed
+   * - ``decode_part/decode_part.v``
+     - the partition's final stage
+     - sta, linked over the kit's cells
+   * - ``decode_part/parasitics/SS.spef``, ``TT.spef``, ``FF.spef``
+     - extracted in each corner's model session
+     - sta, ``read_spef`` on the netlist
+   * - ``decode_part/decode_part_func.sdc``, ``_shift.sdc``
+     - ``write_sdc`` of each mode on the final layout
+     - sta, ``read_sdc`` on the netlist at every corner
+   * - ``feeder_top/feeder_top.lef``
+     - written from the final layout: the L on ``OVERLAP``, obstructions on M1
+       to M8 over the L, the M9 straps as supply pins
+     - the outline and pin check, and openroad with a small top
+   * - ``feeder_top/feeder_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one corner a session, from the top's constraints without their
+       ``set_driving_cell`` line
+     - openroad, with the abstract
+   * - ``feeder_top/feeder_top.v``
+     - the top's final stage
+     - sta, linked over the partition's models
+   * - ``feeder_top/parasitics/SS.spef``, ``TT.spef``, ``FF.spef``
+     - extracted in each corner's model session
+     - sta, ``read_spef`` on the netlist
+   * - ``feeder_top/feeder_top_func.sdc``, ``_shift.sdc``
+     - ``write_sdc`` of each mode on the final layout
+     - sta, ``read_sdc`` on the netlist at every corner
+   * - ``feeder_top/feeder_top.gds``
+     - the top's own GDS (``gds-top``), with the L drawn on 235/0 and the
+       notch's blockage marker taken out
+     - KLayout, against the abstract's outline, with every layer searched for
+       shapes in the notch
+   * - ``feeder_top/feeder_top_flat.gds``
+     - the flat GDS with all eight partitions (``gds-top``), outlined the same
+       way
+     - KLayout, as above
+   * - ``clock_arrivals.tsv``
+     - the flat run on the hand-off netlists and parasitics at SS and FF
+     - the clock arrival check
+
+All files lie under ``build/handoff``. Its ``readback`` folder keeps the log
+of every read, and its ``cases`` folder the broken copies of the abstract and
+the log of the GDS check on the top's GDS before its outline is drawn, on
+which the checks were seen to fail.
+
+Note these limits of the views and of what was read back:
+
+* The timing models cover mode ``func`` alone, with ``scan_en`` held at 0.
+  They are written with the constraints' derates set, which changes their
+  setup and hold arcs but not their clock-to-output or clock tree path arcs
+  (compared on the partition's SS model in handoff-views).
+* ASAP7 has one set of extraction rules, so the three parasitics files of a
+  level come from the same extraction. The top's was extracted across the
+  route's remaining faults at two groups of partition beat pins (50 router
+  markers after the ECO; sign-off found 46 LVS shorts there in
+  signoff-top-routed), and the extractor reports 93 nets that touch another
+  net's metal.
+* No router was run against the abstracts, the GDS files had no DRC or LVS
+  in handoff-views (sign-off runs those on the same layouts), and the
+  netlists were not simulated there.
+* The models were not compared with a flat timing run. Sign-off does not
+  judge a block's model against its layout either.
+* The abstracts carry no antenna values.
