@@ -50,10 +50,9 @@ shapes in the notch, flat GDS                2 (235/0, 31/0)        0
 Reads
 -----
 
-Every read passed, with no error in any log. The timing figures are those of
-the tool that read the view, in ps, on the hand-off netlists, parasitics and
-constraints (sta), and on the filtered constraints of the model sessions
-(laypnr):
+Every read passed, with no error in any log. The timing figures are in ps,
+from sta on the hand-off netlists, parasitics and constraints, and from the
+layout tool's model sessions on the constraints without the port driver:
 
 ===============  ======  =====================  ====================  ===========================
 Level            Corner  Setup WNS (sta, func)  Hold WNS (sta, func)  Model session (setup, hold)
