@@ -40,10 +40,10 @@ foreach port [all_inputs] {
 if {![info exists ::env(TIMING_VIEW)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-# Load each output with the budget that the top keeps its nets within
-# The top repairs the nets on the partitions' outputs to a fifth under the
-# 23.04 fF that a register's output allows, and times them as routed.
-set_load 20 [all_outputs]
+# Load each output as the top does
+# The top's routed beat nets present up to 28.5 fF (run route-top-straps),
+# which the output drivers of the partition's layout are sized for.
+set_load 30 [all_outputs]
 
 # Port budgets
 #

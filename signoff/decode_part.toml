@@ -8,7 +8,7 @@ modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 20.0
+load_ff = 30.0
 against = "mean"
 
 [[timing.port]]
@@ -17,7 +17,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 20.0
+load_ff = 30.0
 against = "mean"
 
 [[mode]]

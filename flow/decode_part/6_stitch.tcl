@@ -12,7 +12,16 @@ set_dont_use $dont_use_cells
 stitch_scan_chains $scan_chains scan_in scan_out 10.0 top
 
 # Buffer every port, and the scan enable, which case analysis holds in this mode
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+# The outputs get drivers for the top's load, and repairs may not take them
+# away, so that the timing views give the top 184 fF of room on each beat pin
+# where a register's output gave 23.04 fF.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_L
+foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
 estimate_parasitics -placement
 repair_design {*}$layout_repair_case_ports
 

@@ -30,11 +30,11 @@ set part_height [expr {double([$part_master getHeight]) / $dbu}]
 
 # Size the die
 # Five partitions stand in the bottom row and three in the top row. With the
-# partition's 114.048 x 170.64 um, channels of at most 12 um and the strips:
-#   column step  = 114.048 + 12, rounded down to 0.432       = 125.712 um
-#   array height = 2 x 170.64 + 12, rounded down to 0.54      = 353.16 um
-#   array width  = 13.824 + 11.664 strips + 4 x 125.712 + 114.048 = 642.384 um
-#   die          = array + 2 x 4.32 margin = 651.024 x 361.8 um, 1.799:1
+# partition's 113.184 x 164.16 um, channels of at most 12 um and the strips:
+#   column step  = 113.184 + 12, rounded down to 0.432       = 124.848 um
+#   array height = 2 x 164.16 + 12, rounded down to 0.54      = 340.2 um
+#   array width  = 2 x 13.824 strips + 4 x 124.848 + 113.184 = 640.224 um
+#   die          = array + 2 x 4.32 margin, and 24.3 um north = 648.864 x 368.82 um, 1.759:1
 # A step of 0.432 um is a whole number of sites (0.054) and of M5 tracks
 # (0.048), so the partitions' M5 pins land on the top's tracks. An even number
 # of rows (0.54 um) puts the middle line on a row boundary. The partitions
@@ -49,8 +49,7 @@ set die_height [expr {$array_height + $edge_margin + $north_margin}]
 
 # Fit the strips
 # The top logic needs both strips, and they may not take the box past 1.8:1,
-# so the east strip gives way where the partition's outline leaves less room
-# (11.664 um now).
+# so the east strip gives way where the partition's outline leaves less room.
 set strip_west [snap $strip_west 0.432]
 set strip_east [snap $strip_east 0.432]
 set widest [expr {1.8 * $die_height - 2 * $edge_margin - 4 * $column_step - $part_sites - $strip_west}]

@@ -85,12 +85,13 @@ foreach port [$block getBTerms] {
 
 # Buffer the scan enable as a tree of short nets
 # Placement prices every layer alike, and scan enable nets that it buffered
-# over 250 um came out of the route with slews up to 1.6 ns. With wires of at
-# most 60 um and a third of each limit in hand, the tree keeps its slews
-# within the limit on the thin layers too.
+# over 250 um came out of the route with slews up to 1.6 ns. A tree of 60 um
+# wires with a third of each limit in hand still reached 0.68 ns routed in
+# the crowded north margin (run route-top-straps), so its wires are kept to
+# 40 um with two fifths of each slew limit in hand.
 estimate_parasitics -placement
-repair_nets_alone [scan_enable_nets] {*}$layout_repair_case_ports -max_wire_length 60 \
-    -slew_margin 30 -cap_margin 20
+repair_nets_alone [scan_enable_nets] {*}$layout_repair_case_ports -max_wire_length 40 \
+    -slew_margin 40 -cap_margin 30
 
 # Repair slew and load of the other nets
 repair_design {*}$layout_repair_case_ports

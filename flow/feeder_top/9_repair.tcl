@@ -13,30 +13,15 @@ set_wire_rc -clock -layer M5
 # Bar the cells that no step may use
 set_dont_use $dont_use_cells
 
-# Keep the partitions' output nets within the partitions' output load budget
-# The partitions' timing views allow 23.04 fF on a beat pin, and routed beat
-# nets that placement had kept within it came out at up to 26.7 fF, so these
-# nets are repaired with a fifth of each limit in hand. The partition's
-# constraints time its outputs at 20 fF.
-set block [ord::get_db_block]
-set partition_outputs {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            dict set partition_outputs [[$iterm getNet] getName] [$iterm getNet]
-        }
-    }
-}
-estimate_parasitics -placement
-repair_nets_alone $partition_outputs -cap_margin 20 -slew_margin 20
-
 # Repair slew and load, then setup
 # The repair stops early by default when the worst end looks out of reach,
 # which left a thousand ends short here, so it is told to close every end it
 # can and to spend more area on the period.
+# Routed nets on the thin layers came out far slower than placement prices
+# them (539 pins over the slew limit in run route-top-straps), so a quarter
+# of each slew limit and a fifth of each load limit are kept in hand.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 layout_setup_effort 20
 repair_timing -setup -setup_margin $setup_margin
 
