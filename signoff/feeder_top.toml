@@ -47,43 +47,42 @@ gds = "build/feeder_top/feeder_top.gds"
 # Modelled bumps on the M9 straps, as the grid stage writes them to build/feeder_top/reports/bumps.toml
 [power]
 sources.VDD = [
-    ["M9", 2.000, 27.720], ["M9", 2.000, 78.780], ["M9", 2.000, 129.840], ["M9", 2.000, 180.900],
-    ["M9", 2.000, 231.960], ["M9", 2.000, 283.020], ["M9", 2.000, 334.080], ["M9", 56.000, 27.720],
-    ["M9", 56.000, 78.780], ["M9", 56.000, 129.840], ["M9", 56.000, 180.900], ["M9", 56.000, 231.960],
-    ["M9", 56.000, 283.020], ["M9", 56.000, 334.080], ["M9", 110.000, 27.720], ["M9", 110.000, 78.780],
-    ["M9", 110.000, 129.840], ["M9", 110.000, 180.900], ["M9", 110.000, 231.960], ["M9", 110.000, 283.020],
-    ["M9", 110.000, 334.080], ["M9", 164.000, 27.720], ["M9", 164.000, 78.780], ["M9", 164.000, 129.840],
-    ["M9", 164.000, 180.900], ["M9", 164.000, 231.960], ["M9", 164.000, 283.020], ["M9", 164.000, 334.080],
-    ["M9", 218.000, 27.720], ["M9", 218.000, 78.780], ["M9", 218.000, 129.840], ["M9", 218.000, 180.900],
-    ["M9", 218.000, 231.960], ["M9", 218.000, 283.020], ["M9", 218.000, 334.080], ["M9", 272.000, 27.720],
-    ["M9", 272.000, 78.780], ["M9", 272.000, 129.840], ["M9", 272.000, 180.900], ["M9", 272.000, 231.960],
-    ["M9", 272.000, 283.020], ["M9", 272.000, 334.080], ["M9", 326.000, 27.720], ["M9", 326.000, 78.780],
-    ["M9", 326.000, 129.840], ["M9", 326.000, 180.900], ["M9", 326.000, 231.960], ["M9", 326.000, 283.020],
-    ["M9", 326.000, 334.080], ["M9", 380.000, 27.720], ["M9", 380.000, 78.780], ["M9", 380.000, 129.840],
-    ["M9", 380.000, 180.900], ["M9", 380.000, 231.960], ["M9", 380.000, 283.020], ["M9", 380.000, 334.080],
-    ["M9", 434.000, 27.720], ["M9", 434.000, 78.780], ["M9", 434.000, 129.840], ["M9", 434.000, 180.900],
-    ["M9", 488.000, 27.720], ["M9", 488.000, 78.780], ["M9", 488.000, 129.840], ["M9", 488.000, 180.900],
-    ["M9", 542.000, 27.720], ["M9", 542.000, 78.780], ["M9", 542.000, 129.840], ["M9", 542.000, 180.900],
-    ["M9", 596.000, 27.720], ["M9", 596.000, 78.780], ["M9", 596.000, 129.840], ["M9", 596.000, 180.900],
-    ["M9", 650.000, 27.720], ["M9", 650.000, 78.780], ["M9", 650.000, 129.840], ["M9", 650.000, 180.900],
+    ["M9", 2.000, 27.720], ["M9", 2.000, 76.620], ["M9", 2.000, 125.520], ["M9", 2.000, 174.420],
+    ["M9", 2.000, 223.320], ["M9", 2.000, 272.220], ["M9", 2.000, 321.120], ["M9", 56.000, 27.720],
+    ["M9", 56.000, 76.620], ["M9", 56.000, 125.520], ["M9", 56.000, 174.420], ["M9", 56.000, 223.320],
+    ["M9", 56.000, 272.220], ["M9", 56.000, 321.120], ["M9", 110.000, 27.720], ["M9", 110.000, 76.620],
+    ["M9", 110.000, 125.520], ["M9", 110.000, 174.420], ["M9", 110.000, 223.320], ["M9", 110.000, 272.220],
+    ["M9", 110.000, 321.120], ["M9", 164.000, 27.720], ["M9", 164.000, 76.620], ["M9", 164.000, 125.520],
+    ["M9", 164.000, 174.420], ["M9", 164.000, 223.320], ["M9", 164.000, 272.220], ["M9", 164.000, 321.120],
+    ["M9", 218.000, 27.720], ["M9", 218.000, 76.620], ["M9", 218.000, 125.520], ["M9", 218.000, 174.420],
+    ["M9", 218.000, 223.320], ["M9", 218.000, 272.220], ["M9", 218.000, 321.120], ["M9", 272.000, 27.720],
+    ["M9", 272.000, 76.620], ["M9", 272.000, 125.520], ["M9", 272.000, 174.420], ["M9", 272.000, 223.320],
+    ["M9", 272.000, 272.220], ["M9", 272.000, 321.120], ["M9", 326.000, 27.720], ["M9", 326.000, 76.620],
+    ["M9", 326.000, 125.520], ["M9", 326.000, 174.420], ["M9", 326.000, 223.320], ["M9", 326.000, 272.220],
+    ["M9", 326.000, 321.120], ["M9", 380.000, 27.720], ["M9", 380.000, 76.620], ["M9", 380.000, 125.520],
+    ["M9", 380.000, 174.420], ["M9", 380.000, 223.320], ["M9", 380.000, 272.220], ["M9", 380.000, 321.120],
+    ["M9", 434.000, 27.720], ["M9", 434.000, 76.620], ["M9", 434.000, 125.520], ["M9", 434.000, 174.420],
+    ["M9", 488.000, 27.720], ["M9", 488.000, 76.620], ["M9", 488.000, 125.520], ["M9", 488.000, 174.420],
+    ["M9", 542.000, 27.720], ["M9", 542.000, 76.620], ["M9", 542.000, 125.520], ["M9", 542.000, 174.420],
+    ["M9", 596.000, 27.720], ["M9", 596.000, 76.620], ["M9", 596.000, 125.520], ["M9", 596.000, 174.420],
 ]
 sources.VSS = [
-    ["M9", 29.000, 27.720], ["M9", 29.000, 78.780], ["M9", 29.000, 129.840], ["M9", 29.000, 180.900],
-    ["M9", 29.000, 231.960], ["M9", 29.000, 283.020], ["M9", 29.000, 334.080], ["M9", 83.000, 27.720],
-    ["M9", 83.000, 78.780], ["M9", 83.000, 129.840], ["M9", 83.000, 180.900], ["M9", 83.000, 231.960],
-    ["M9", 83.000, 283.020], ["M9", 83.000, 334.080], ["M9", 137.000, 27.720], ["M9", 137.000, 78.780],
-    ["M9", 137.000, 129.840], ["M9", 137.000, 180.900], ["M9", 137.000, 231.960], ["M9", 137.000, 283.020],
-    ["M9", 137.000, 334.080], ["M9", 191.000, 27.720], ["M9", 191.000, 78.780], ["M9", 191.000, 129.840],
-    ["M9", 191.000, 180.900], ["M9", 191.000, 231.960], ["M9", 191.000, 283.020], ["M9", 191.000, 334.080],
-    ["M9", 245.000, 27.720], ["M9", 245.000, 78.780], ["M9", 245.000, 129.840], ["M9", 245.000, 180.900],
-    ["M9", 245.000, 231.960], ["M9", 245.000, 283.020], ["M9", 245.000, 334.080], ["M9", 299.000, 27.720],
-    ["M9", 299.000, 78.780], ["M9", 299.000, 129.840], ["M9", 299.000, 180.900], ["M9", 299.000, 231.960],
-    ["M9", 299.000, 283.020], ["M9", 299.000, 334.080], ["M9", 353.000, 27.720], ["M9", 353.000, 78.780],
-    ["M9", 353.000, 129.840], ["M9", 353.000, 180.900], ["M9", 353.000, 231.960], ["M9", 353.000, 283.020],
-    ["M9", 353.000, 334.080], ["M9", 407.000, 27.720], ["M9", 407.000, 78.780], ["M9", 407.000, 129.840],
-    ["M9", 407.000, 180.900], ["M9", 461.000, 27.720], ["M9", 461.000, 78.780], ["M9", 461.000, 129.840],
-    ["M9", 461.000, 180.900], ["M9", 515.000, 27.720], ["M9", 515.000, 78.780], ["M9", 515.000, 129.840],
-    ["M9", 515.000, 180.900], ["M9", 569.000, 27.720], ["M9", 569.000, 78.780], ["M9", 569.000, 129.840],
-    ["M9", 569.000, 180.900], ["M9", 623.000, 27.720], ["M9", 623.000, 78.780], ["M9", 623.000, 129.840],
-    ["M9", 623.000, 180.900],
+    ["M9", 29.000, 27.720], ["M9", 29.000, 76.620], ["M9", 29.000, 125.520], ["M9", 29.000, 174.420],
+    ["M9", 29.000, 223.320], ["M9", 29.000, 272.220], ["M9", 29.000, 321.120], ["M9", 83.000, 27.720],
+    ["M9", 83.000, 76.620], ["M9", 83.000, 125.520], ["M9", 83.000, 174.420], ["M9", 83.000, 223.320],
+    ["M9", 83.000, 272.220], ["M9", 83.000, 321.120], ["M9", 137.000, 27.720], ["M9", 137.000, 76.620],
+    ["M9", 137.000, 125.520], ["M9", 137.000, 174.420], ["M9", 137.000, 223.320], ["M9", 137.000, 272.220],
+    ["M9", 137.000, 321.120], ["M9", 191.000, 27.720], ["M9", 191.000, 76.620], ["M9", 191.000, 125.520],
+    ["M9", 191.000, 174.420], ["M9", 191.000, 223.320], ["M9", 191.000, 272.220], ["M9", 191.000, 321.120],
+    ["M9", 245.000, 27.720], ["M9", 245.000, 76.620], ["M9", 245.000, 125.520], ["M9", 245.000, 174.420],
+    ["M9", 245.000, 223.320], ["M9", 245.000, 272.220], ["M9", 245.000, 321.120], ["M9", 299.000, 27.720],
+    ["M9", 299.000, 76.620], ["M9", 299.000, 125.520], ["M9", 299.000, 174.420], ["M9", 299.000, 223.320],
+    ["M9", 299.000, 272.220], ["M9", 299.000, 321.120], ["M9", 353.000, 27.720], ["M9", 353.000, 76.620],
+    ["M9", 353.000, 125.520], ["M9", 353.000, 174.420], ["M9", 353.000, 223.320], ["M9", 353.000, 272.220],
+    ["M9", 353.000, 321.120], ["M9", 407.000, 27.720], ["M9", 407.000, 76.620], ["M9", 407.000, 125.520],
+    ["M9", 407.000, 174.420], ["M9", 461.000, 27.720], ["M9", 461.000, 76.620], ["M9", 461.000, 125.520],
+    ["M9", 461.000, 174.420], ["M9", 515.000, 27.720], ["M9", 515.000, 76.620], ["M9", 515.000, 125.520],
+    ["M9", 515.000, 174.420], ["M9", 569.000, 27.720], ["M9", 569.000, 76.620], ["M9", 569.000, 125.520],
+    ["M9", 569.000, 174.420], ["M9", 623.000, 27.720], ["M9", 623.000, 76.620], ["M9", 623.000, 125.520],
+    ["M9", 623.000, 174.420],
 ]

@@ -106,9 +106,9 @@ check_power_grid -net VSS -floorplanning
 
 # Write the modelled bump sites
 # Each rail has a bump about every 54 um on its M9 straps, in seven rows from
-# the middle of the bottom partitions' south macro row (the 46.8 um context
-# RAM) to that of the top row, so every partition has one bump of each rail
-# over its south macro row. VSS bumps sit 27 um east of the VDD bumps.
+# 23.4 um inside the bottom partitions' south edge to as far inside the top
+# row's north edge, so every partition has one bump of each rail over its
+# 84 um row of RAMs. VSS bumps sit 27 um east of the VDD bumps.
 set array_bottom [[$block getDieArea] yMax]
 set array_top 0
 foreach inst [$block getInsts] {
