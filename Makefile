@@ -56,7 +56,7 @@ PART_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_
 	$(patsubst %,$(KIT_DIR)/lef/%.lef,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64)
 PART_CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(PART_BUILD)/$(PART).gds: $(PART_BUILD)/$(PART)_final.def flow/common/gds.py
+$(PART_BUILD)/$(PART).gds: $(PART_BUILD)/$(PART)_final.def $(PART_BUILD)/15_final.odb flow/common/gds.py
 	@echo "layout: $(PART) gds"
 	@taskset -c $(CPUS) klayout -zz -r flow/common/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(PART) \
 		-rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd lef_files="$(PART_LEFS)" -rd gds_files="$(PART_CELL_GDS)" \

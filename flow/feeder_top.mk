@@ -62,7 +62,7 @@ $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/$(TOP)_final.v: $(TOP_BUILD)/15_final
 TOP_GDS_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PART_BUILD)/$(PART).lef
 
-$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/$(TOP)_final.def $(PART_BUILD)/$(PART).gds flow/common/gds.py
+$(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/15_final.odb $(PART_BUILD)/$(PART).gds flow/common/gds.py
 	@echo "layout: $(TOP) gds with the partitions"
 	@taskset -c $(CPUS) klayout -zz -r flow/common/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
 		-rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd lef_files="$(TOP_GDS_LEFS)" \
@@ -70,7 +70,7 @@ $(TOP_BUILD)/$(TOP).gds: $(TOP_BUILD)/$(TOP)_final.def $(PART_BUILD)/$(PART).gds
 		>$(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	@grep -E "^gds: wrote" $(TOP_BUILD)/gds.log
 
-$(TOP_BUILD)/$(TOP)_own.gds: $(TOP_BUILD)/$(TOP)_final.def flow/common/gds.py
+$(TOP_BUILD)/$(TOP)_own.gds: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/15_final.odb flow/common/gds.py
 	@echo "layout: $(TOP) gds of the top alone"
 	@taskset -c $(CPUS) klayout -zz -r flow/common/gds.py -rd def_file=$< -rd out_file=$@ -rd top=$(TOP) \
 		-rd tech_file=$(KIT_DIR)/KLayout/asap7.lyt -rd lef_files="$(TOP_GDS_LEFS)" \
