@@ -267,9 +267,13 @@ port registers, the stretched reset and the two new statuses.
        needs 112 um of width, and with 13,400 cells the routed partition
        cannot reach 54% utilization.
      - moderate
-     - Open. A south row of facing macro pairs would reach 54% but narrows
-       the pin channels of DR-10.
-     - utilization script, 51.8% on the routed partition
+     - The four 256x128 RAMs stand in a south row of two facing pairs with
+       pin channels of 23.1 um, of which the 405 wires that leave each pair
+       need 12.0 um, and the outline is 113.184 x 164.160 um (18,580 um2,
+       1.450:1). The change was reviewed with the top (DR-35, DR-36).
+     - utilization script on the routed partition (run
+       route-part-south-row); partition global route with no overflow (run
+       floorplan-part-south-row)
    * - DR-27
      - About 441 um of trunk from the south clock port to the farthest
        partition pin takes about 294 ps at the plan's wire figure, over the
@@ -394,3 +398,47 @@ reviews above were, and the cases below are those that it had to settle.
        synthesizes to 47,703 cells.
      - run ``workload`` (477.9 symbols per 1,000 cycles per decoder);
        sign-off's size check
+
+Changes for the south-row partition
+-----------------------------------
+
+The partition was redrawn for the 18,700 um2 die limit (DR-26), with the
+four 256x128 RAMs in a south row of facing pairs, the context RAM in the
+northwest corner and the register files against the east edge. The change
+was worked through against the plan and the top's floorplan, pins, fences
+and grid. Area, aspect, pins on the north edge, the pin channels, clock
+insertion and skew, the lookup macros' clock gap, the grid's straps over
+every macro, the context RAM's paths and the register files' pin side gave
+no fault; the routed utilization has 33 um2 to spare over 54% at the
+global route's area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - The change edited the frozen outline in place, with no row under the
+       changes after the freeze, and the plan's top paragraph still derived
+       a box of 653.2 x 381.8 um from the old outline. With the new outline
+       the top's floorplan gives 648.864 x 368.820 um (1.759:1,
+       239,314 um2), channels of 11.664 and 11.880 um, and a notch east of
+       x 389.286 um and north of y 184.410 um.
+     - minor
+     - The frozen values restored, a row under the changes after the freeze
+       with the new outline and its reason, and the top paragraph derived
+       from the new outline.
+     - top floorplan log of run route-top-south-row
+   * - DR-36
+     - The top's floorplan and grid scripts take their sizes from the
+       partition's abstract, but their comments stated the old outline, an
+       east strip cut to 11.664 um, and bump rows over the 46.8 um context
+       RAM, which now stands at the port edge.
+     - minor
+     - Both comments restated from the new outline; the bump rows lie over
+       the 84 um RAM row.
+     - top floorplan and grid logs of run route-top-south-row

@@ -128,7 +128,7 @@ partition, where 9,973 um2 read 53.7%, and global routing ends at 10,066 um2,
 margins the outline gives a top box of about 648.9 by 368.8 um (1.76 to 1).
 Partitions route on M1 to M5 and bring their supply straps out on M5.
 
-Top. The top is an L inside a box of 653.2 by 381.8 um (1.711 to 1). Its
+Top. The top is an L inside a box of 648.9 by 368.8 um (1.759 to 1). Its
 northeast corner, 40% of the width and half the height, belongs to the NPU
 tensor buffer, and nothing of the feeder is placed or routed there. The
 partitions stand in a grid of five columns and two rows, without the two
@@ -167,12 +167,16 @@ and M9 carry the top's power mesh. The M5 straps of the channels reach M8
 through stacks of eight cut rows, whose M6 pads are 600 nm tall (M6 may span
 at most 640 nm across its direction), and the band's pair of M8 straps stands
 5.2 um above the bottom row's pin edge, clear of the partitions' pins (run
-route-top-mesh-offset).
+route-top-mesh-offset). A pair of M8 straps over the bottom margin and a
+narrower pair just under the notch, east of its edge, feed the rows there, and
+the band's three rows next to the notch are left out, because the grid's M5
+straps stop short of the notch pins and their VDD rail reached 5 of 49 straps
+(static drop 9.79% before, 0.99% after, run route-top-straps).
 
-The box follows from the partition: five columns of 114.0 um, four channels
+The box follows from the partition: five columns of 113.2 um, four channels
 of 11.7 um, two strips of 13.8 um and edge margins of 4.3 um come to
-653.2 um, and two rows of 170.6 um with the middle channel of 11.9 um, the
-south margin of 4.3 um and the north margin of 24.3 um come to 381.8 um. With
+648.9 um, and two rows of 164.2 um with the middle channel of 11.9 um, the
+south margin of 4.3 um and the north margin of 24.3 um come to 368.8 um. With
 equal margins the band was 5.9 um tall, and the lines of the eight gather
 units all met in it (run route-top-band), so the north margin was raised
 until the band holds the port registers with room for their wires, which
@@ -240,8 +244,9 @@ state 27,000 cells for the partition and 92,000 for the top, twice those
 corrected sizes, and bound the outlines at their RTL-freeze values: at most
 18,700 um2 for the partition, which is 54% utilization of its 10,082 um2 of
 cells and macros as routed at the freeze, and at most 249,400 um2 for the
-top's bounding box. The frozen partition outline (19,461 um2) lies over its
-bound and is redrawn under design review DR-26. The run record synth-first gives the counts.
+top's bounding box. The frozen partition outline (19,461 um2) lay over its
+bound and was redrawn under design review DR-26 as 113.184 by 164.160 um
+(18,580 um2). The run record synth-first gives the counts.
 
 RTL freeze
 ----------
@@ -253,7 +258,7 @@ test, named in its commit and in runs/. The outline is frozen with it:
 ==============================  =======================================
 Item                            Frozen value
 ==============================  =======================================
-partition outline               113.184 x 164.160 um (aspect 1.450)
+partition outline               114.048 x 170.640 um (aspect 1.496)
 top bounding box                653.184 x 381.780 um (1.711 to 1)
 notch                           east of x 391.878 um, north of y 190.890 um
 channels                        11.664 um between columns, 11.880 um
@@ -272,6 +277,16 @@ tensor writer pipelined    the third top route missed at the notch's mouth,
                            shorten the one-cycle line chain, which missed by
                            566 ps on global routes (run route-top-scan-order;
                            design review DR-33 and DR-34)
+partition outline          the sign-off limits bound the partition's die at
+113.184 x 164.160 um,      18,700 um2, under the frozen 19,461 um2, and two
+top box 648.864 x          stacked 84 um RAMs need a width over 1.5:1 (design
+368.820 um (1.759 to 1),   review DR-26); the four 256x128 RAMs stand in a
+notch east of x 389.286    south row of facing pairs (run
+um, north of y 184.410 um  floorplan-part-south-row, DR-35)
+context switch (partition  a switch to a segment with an empty window took up
+only)                      to 10 cycles (12 to a resumed one), over 9 (design
+                           review DR-25); the shadow segment's bytes are now
+                           unstuffed ahead of the switch
 =========================  ==================================================
 
 Verification

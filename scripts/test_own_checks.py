@@ -66,7 +66,7 @@ def case_list(options):
                                                         f"{CASES}/utilization/part_good.def"], "PASS", "54.0%", None),
         ("utilization partition at 49%", utilization + ["--level", "decode_part", "--def",
                                                         f"{CASES}/utilization/part_low.def"],
-         "FAIL", "does not come to the target", None),
+         "FAIL", "is under the target", None),
         ("utilization top L", utilization + ["--level", "feeder_top", "--def", f"{CASES}/utilization/top_good.def"],
          "PASS", "56.6% of the L", None),
         ("utilization top without a notch", utilization + ["--level", "feeder_top", "--def",

@@ -8,9 +8,8 @@ from layout_files import Box
 from own_check import Check
 
 # Partition target, on the routed layout
-# The figure must round to the target, so a tolerance of half a point is allowed either side.
+# The figure must come to the target or more, as printed to a tenth of a point.
 PARTITION_TARGET = 54.0
-PARTITION_TOLERANCE = 0.5
 
 check = Check("utilization")
 
@@ -81,9 +80,8 @@ def main():
         check.say(f"macros {sums['macros']:.0f} um2, cells {sums['cells']:.0f} um2, taps {sums['taps']:.0f} um2, "
                   f"fillers {sums['fillers']:.0f} um2 (not counted)")
         misses = []
-        if abs(share - PARTITION_TARGET) > PARTITION_TOLERANCE:
-            misses.append(f"utilization {share:.1f}% does not come to the target of {PARTITION_TARGET:.0f}% "
-                          f"(within {PARTITION_TOLERANCE} points)")
+        if round(share, 1) < PARTITION_TARGET:
+            misses.append(f"utilization {share:.1f}% is under the target of {PARTITION_TARGET:.0f}%")
         check.finish(misses, f"partition utilization {share:.1f}% (target {PARTITION_TARGET:.0f}%)")
         return
 
