@@ -20,6 +20,16 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
+# Leave out the row along the north edge
+# Its upper rail lies on the die edge, where the M5 straps stop short of the
+# pins, and it joined one strap: the context RAM's clock buffer there saw a
+# VSS drop of 1.50%, over the partition's 0.5% (run route-part-south-row).
+foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMax] >= round($die_height * [[ord::get_db_block] getDbUnitsPerMicron])} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Find the macros by master
 set big_rams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
 set lookup_rams [lsort [lmap cell $big_rams {
