@@ -2,18 +2,18 @@ name,figure,value
 decode_part,bench_measured_end_ns,10001.2
 decode_part,bench_sparse_symbols_per_kcycle_per_decoder,151.4
 decode_part,bench_symbols_per_kcycle_per_decoder,481.1
-decode_part,cell_area_um2,2374.83
-decode_part,core_area_um2,18580.3
+decode_part,cell_area_um2,2377.39
+decode_part,core_area_um2,18549.7
 decode_part,die_area_um2,18580.3
 decode_part,excepted_endpoints,0
 decode_part,exceptions,1
-decode_part,hold_slack_ns,0.009629
+decode_part,hold_slack_ns,0.009266
 decode_part,period_ns,1.111
-decode_part,power_mw,52.7394
-decode_part,setup_slack_ns,0.112336
+decode_part,power_mw,52.7353
+decode_part,setup_slack_ns,0.164454
 decode_part,synth_cells,14116
 decode_part,timed_endpoints,19330
-decode_part,wire_length_um,132504
+decode_part,wire_length_um,132700
 feeder_top,bench_measured_end_ns,10061.2
 feeder_top,bench_sparse_symbols_per_kcycle_per_decoder,151.4
 feeder_top,bench_symbols_per_kcycle_per_decoder,477.4
