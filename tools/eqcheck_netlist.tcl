@@ -11,6 +11,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Free the cells that layout keeps, such as the output port buffers, since this copy only serves the proof
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+
 # Take off the scan outputs, which the reference lacks
 foreach term [$block getBTerms] {
     if {![string match scan_out* [$term getName]]} continue
