@@ -11,6 +11,13 @@ plan. Unless a figure names another run, it comes from run handoff-views
 (the run record of that name), on the routed layouts of commit ``f099705``,
 which are those of runs route-top-mesh-offset and signoff-part-frozen.
 
+The partition's outline was redrawn after that run (design review DR-26),
+and the top's box with it. The box is now 648.864 by 368.820 um, and the
+notch lies east of x 389.286 um and north of y 184.410 um (run
+route-top-south-row). The hand-off views of the new outline have not been
+built yet, so the coordinates, pin spans and clock figures below are those of
+the earlier outline, and they move with the new one.
+
 Outline
 -------
 

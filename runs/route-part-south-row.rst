@@ -17,8 +17,8 @@ router markers           1 after the ECO                  1 after the ECO
 insertion, skew at SS    223.8 ps, 20.4 ps                238.7 ps, 33.3 ps
 lookup macros to loop    +7.4 and +7.8 ps                 -6.1 and -7.2 ps
 registers, SS
-utilization (own check)  54.5%                            see signoff-part-south-row
-static drop              VDD within, VSS 1.50%            see signoff-part-south-row
+utilization (own check)  54.5%                            54.6%
+static drop              VSS 1.50% (over 0.5%)            VDD 0.38%, VSS 0.28%
 =======================  ===============================  ===============================
 
 The flow's figures are from its final reports on extracted wires. The
@@ -51,3 +51,23 @@ database too, and the run was made again on a fresh GDS (the figures above).
 The own utilization check read 54.5% and failed, since it asked for the
 target within half a point on either side. It now passes 54% or more, as
 the outline's area limit sets the target.
+
+signoff-part-south-row
+----------------------
+
+The whole sign-off run of route-part-north-row-cut (``signoff run
+signoff/decode_part.toml -j 6 --record``, 6 cores) passed every check that
+applies and wrote the partition's rows of runs/signoff.csv::
+
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    figures: bench_symbols_per_kcycle_per_decoder=481.1 synth_cells=14116 die_area_um2=18580
+        core_area_um2=18550 cell_area_um2=2377.4 power_mw=52.735 setup_slack_ns=0.16445
+        hold_slack_ns=0.009266
+    SIGNOFF PASS decode_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks on its exported layout read 54.6% utilization and 2.95% of
+the cell area in hold buffers.

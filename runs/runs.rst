@@ -296,3 +296,80 @@ macros included.
      - none judged
      - 19,461 (die)
      - 51.8%
+   * - floorplan-part-south-row
+     - 2026-12-23
+     - decode_part
+     - global route of the south-row floorplan
+     - +153.0
+     - 0
+     - +27.4
+     - 0
+     - n/a
+     - 10,066
+     - 54.2%
+   * - route-part-south-row
+     - 2026-12-23
+     - decode_part
+     - routed, views, whole sign-off run: SIGNOFF FAIL on VSS drop 1.50%
+     - +98.6
+     - 0
+     - +10.0 at FF
+     - 0
+     - 1 router marker
+     - 18,580 (die)
+     - 54.5%
+   * - route-part-north-row-cut
+     - 2026-12-23
+     - decode_part
+     - routed, views, the north-edge row left out
+     - +152.5
+     - 0
+     - +9.7 at FF
+     - 0
+     - 1 router marker
+     - 18,580 (die)
+     - 54.6%
+   * - signoff-part-south-row
+     - 2026-12-23
+     - decode_part
+     - whole sign-off run of route-part-north-row-cut, SIGNOFF PASS, recorded
+     - +164.4
+     - 0
+     - +9.3 at FF
+     - n/a
+     - none judged
+     - 18,580 (die)
+     - 54.6%
+   * - route-top-straps
+     - 2026-12-23
+     - feeder_top
+     - routed with the margin and band straps; partial sign-off (power, IR, slack, clocks, electrical)
+     - -7.1
+     - -16.5
+     - +7.9 at FF
+     - n/a
+     - 34 router markers
+     - 249,373 (die)
+     - n/a
+   * - route-top-south-row
+     - 2026-12-23
+     - feeder_top
+     - routed around the south-row partition; partial sign-off (slack, clocks, electrical)
+     - -7.9
+     - -46.1
+     - +6.6 at FF
+     - 1 gcell edge
+     - 116 router markers, 2 opens
+     - 239,314 (die)
+     - 85.3% of the L
+   * - handoff-views
+     - 2026-12-23
+     - both
+     - make handoff on the layouts of route-top-mesh-offset and signoff-part-frozen
+     - -15.9
+     - n/a
+     - +0.8 at FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
