@@ -10,11 +10,12 @@ from collections import defaultdict
 LEVELS = ("decode_part", "feeder_top")
 
 # Placed utilization of the partition
-# The routed partition must come to 54%. Cell area only grows after placement
-# (clock tree, timing and hold repair), so a placed value above 54% leaves no
-# room for that growth. Below 40% the core is far larger than planned, since
-# the macros alone take 35% of the planned 22,000 um2.
-PARTITION_UTILIZATION = (40.0, 54.0)
+# The routed partition must come to 54% or more within an outline of at most
+# 18,700 um2, and the south-row partition placed at 54.0% routed clean at
+# 54.6%, so a placed value up to 56% leaves room for the growth after
+# placement. Below 40% the core is far larger than planned, since the macros
+# alone take 35% of the planned 22,000 um2.
+PARTITION_UTILIZATION = (40.0, 56.0)
 
 # Placed density of the top logic, per channel
 # Up to 24% growth after placement must still leave a region routable, so a
