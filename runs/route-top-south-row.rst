@@ -66,6 +66,9 @@ Partial sign-off of this layout (``signoff run signoff/feeder_top.toml
     OPEN  electrical   1 of 13 items passed
         fail slew/func/SS: 323 pins over; worst _37330_/B2 0.5128 ns (at most 0.32)
         fail capacitance/func/SS: 1 pins over; worst hold154291/Y 23.63 fF (at most 23.04)
+    OPEN  clocks       8 of 10 items passed
+        fail slew/func/TT: 72.938 ps (at most 60),
+             u_writer.g_link[7].u_link/g_slot[0].g_beat[2].beat_value[15]/CLK; 321 of 22129 pins over
     OPEN  slack        30 of 36 items passed
         fail hold/func/SS: -0.016541 ns, scan_in[38] to u_scan.part_scan_in[30]/D; 26 of 45325 endpoints miss
         fail hold/func/FF: -0.019818 ns, the same path; 161 of 45325 endpoints miss
@@ -77,3 +80,8 @@ input ports (``scan_in``, ``s_axis_tdata``, ``s_axis_tvalid``), whose budgets
 count from the port registers' mean clock arrival, which the shorter clock
 leaves moved; the flow's own hold repair, timed without that reference,
 reads +6.6 ps at FF. The cause was not traced further in this run.
+
+The clock slew at TT got worse with leaves of 25 um (72.9 ps at 321 pins,
+against 67.9 ps at 63 pins in route-top-straps), all in gather unit 7's
+fence, in the crowded north margin; the shorter leaves did not cure it
+there.

@@ -32,10 +32,10 @@ margin were strapped (run route-top-straps, against 9.79% and 3.90%), and
 its beat-pin shorts are gone; its route now ends at 116 markers and 2 opens
 in the north margin above the channel between `u_dec6` and `u_dec7`, where
 global routing found the die's tightest area. A partial sign-off of that
-layout passes setup everywhere and the clock checks are not yet read;
-open are hold on paths from the input ports (up to 19.8 ps at FF, against
+layout passes setup everywhere; open are hold on paths from the input ports (up to 19.8 ps at FF, against
 budgets counted from the port registers' mean clock arrival), 323 pins over
-the slew limit and one over its load limit. No whole top
+the slew limit, one over its load limit, and a clock slew of 72.9 ps at TT
+(limit 60 ps) in gather unit 7's fence. No whole top
 sign-off run, flat timing or clock arrival report was made on the new
 outline; the last ones are those of signoff-top-routed on the earlier
 outline. Figures are from the runs named beside them (records in runs/).
@@ -73,8 +73,8 @@ and `make handoff`, which builds and reads back both levels' views
 
 Open, each with its figure in signoff/pending: the top's route in the north
 margin (116 markers, 2 opens); hold on paths from the input ports and the
-slews at 323 pins; the clock slew at TT, the flat timing and the clock
-arrival report, not yet read on the new outline; a whole top sign-off run on
+slews at 323 pins; the clock slew at TT in the north margin; the flat timing and the
+clock arrival report, not yet run on the new outline; a whole top sign-off run on
 the new outline; release 1.0.
 
 ## Building
