@@ -55,9 +55,10 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 60
 set clock_leaf_size 16
-# Leaves of 40 um in the link stages' thin fences of the north margin came
-# out with 67.9 ps of clock slew at TT (run route-top-straps), over 60 ps, so
-# leaves span at most 25 um.
+# Leaves of 40 um in the thin fences of the north margin came out with
+# 67.9 ps of clock slew at TT (run route-top-straps), over 60 ps. Leaves of
+# 25 um still gave 72.9 ps there (run route-top-south-row), where the route
+# is crowded, so the leaf size alone does not settle it.
 set clock_leaf_diameter 25
 set clock_buffer_distance 100
 
