@@ -24,6 +24,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[layout_tree_skew $clock_max_skew] \
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
     -distance_between_buffers $clock_buffer_distance {*}$layout_tree_gate_copies
+fence_clock_buffers
 detailed_placement
 check_placement
 global_connect

@@ -75,6 +75,61 @@ proc join_groups {} {
     puts "floorplan: $joined buffers joined the fences of the units they serve"
 }
 
+# Move clock buffers that serve a single fence into it
+# The tree builder keeps its buffers out of the fences, so a leaf buffer for a
+# unit's registers stood at the end of its channel, up to 60 um from its
+# sinks, and those registers were clocked up to 70 ps late. Working from the
+# leaves up, a clock buffer whose loads all belong to one group is placed at
+# its loads' centre and joins that group.
+proc fence_clock_buffers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    for {set pass 0} {$pass < 24} {incr pass} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![string match clkbuf_* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set groups {}
+            set xs {}
+            set ys {}
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set group [[$load getInst] getGroup]
+                if {$group eq "NULL"} {
+                    set groups {}
+                    break
+                }
+                if {[lsearch -exact $groups $group] < 0} {
+                    lappend groups $group
+                }
+                set box [[$load getInst] getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            if {[llength $groups] != 1} {
+                continue
+            }
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $inst setLocation $x $y
+            [lindex $groups 0] addInst $inst
+            incr changed
+        }
+        incr moved $changed
+        if {!$changed} {
+            break
+        }
+    }
+    puts "clock: $moved clock buffers moved into the fences of their loads"
+}
+
 # Find the scan enable's nets, from its port through the buffers and inverters that drive its loads
 proc scan_enable_nets {} {
     set block [ord::get_db_block]
