@@ -80,7 +80,11 @@ foreach partition $partitions {
 # above their partitions, beside their link stages, as the middle channel
 # can't hold them. The two eastern units stand east of their partitions,
 # against the middle line, below the band. A channel fence holds about
-# 1,150 um2, twice a unit's cells; a margin fence spans its partition.
+# 1,150 um2, twice a unit's cells, and so does a margin fence across its
+# partition. The margin's rows above the fences stay open to the buffers of
+# the scan enable, the clock and the repairs: with the fences up to the die's
+# edge, those buffers could stand only in the 12 um gaps between them, and
+# the gap between u_dec6 and u_dec7 became the die's most crowded place.
 set unit_places {
     0 {west far} 1 {west far} 2 {west far}
     5 {north} 6 {north} 7 {north}
@@ -121,8 +125,7 @@ foreach partition $partitions {
     set bottom_row [expr {[$box yMax] <= $middle_y}]
     if {$side eq "north"} {
         set y0 [expr {[$box yMax] + $halo_y + 12 * $row_dbu}]
-        set y1 [expr {[$core yMax] - ([$core yMax] - $y0) % $row_dbu}]
-        set depth [expr {$y1 - $y0}]
+        set y1 [expr {$y0 + $depth}]
     } elseif {$bottom_row == ($span eq "near")} {
         set y1 [expr {[$box yMax] - $halo_y}]
         set y0 [expr {$y1 - $depth}]
