@@ -1102,10 +1102,44 @@ def switch(case):
 
     # Shorts: a long open segment on all but one decoder, and one-MCU segments sent whole between its
     # lines. Their first bytes hold a stuffed zero, a marker or neither.
-    upstream.comment("shorts: a long segment on seven decoders, one-MCU segments between its lines")
+    def start_short():
+        kind = rng.randrange(6)
+        if kind < 4:
+            return stuffed_start(case, tables, kind)
+        if kind == 4:
+            return marker_start(case, tables)
+        blocks = case.blocks(MEDIUM, 1)
+        return blocks, encode_segment(tables, blocks)
+
+    shorts_between(case, tables, "shorts: a long segment on seven decoders, one-MCU segments between its lines",
+                   start_short)
+
+    # Straddles: pairs resumed through the second window at a 0xFF that ends a line, then never-run
+    # segments with a 0xFF at the end of one of their first lines
+    case.expect_idle()
+    straddle_pairs(case, tables)
+    case.expect_idle()
+
+    def straddle_short():
+        line = rng.randrange(3)
+        if rng.random() < 0.6:
+            return stuffed_at_line_end(case, tables, line)
+        return marker_at_line_end(case, tables, min(line, 1))
+
+    shorts_between(case, tables, "straddle shorts: a long segment on seven decoders, short segments with a 0xFF "
+                   "at the end of line 0, 1 or 2 between its lines", straddle_short, long_mcus=12)
+    upstream.comment("switch plan: at least %d switches to never-run segments and %d to resumed segments" % (
+        NEVER_RUN_SWITCHES, RESUMED_SWITCHES))
+
+
+def shorts_between(case, tables, comment, short, long_mcus=30):
+    """A long open segment on all but one decoder, and short segments sent whole between its lines."""
+    upstream = case.upstream
+    rng = case.rng
+    upstream.comment(comment)
     filler = case.plan(tables, case.blocks(MEDIUM, 1))
     filler.length = 16 * 448
-    longs = [case.plan(tables, case.blocks(MEDIUM, 30)) for _ in range(case.decoders - 1)]
+    longs = [case.plan(tables, case.blocks(MEDIUM, long_mcus)) for _ in range(case.decoders - 1)]
     for plan in [filler] + longs:
         upstream.describe(plan)
     case.interleave([filler])
@@ -1120,14 +1154,7 @@ def switch(case):
             if unsent([plan]) and rng.random() < 0.7:
                 upstream.packet(plan)
         for _ in range(rng.randint(1, 3)):
-            kind = rng.randrange(6)
-            if kind < 4:
-                blocks, encoded = stuffed_start(case, tables, kind)
-            elif kind == 4:
-                blocks, encoded = marker_start(case, tables)
-            else:
-                blocks = case.blocks(MEDIUM, 1)
-                encoded = encode_segment(tables, blocks)
+            blocks, encoded = short()
             plan = case.plan(tables, blocks, encoded=encoded)
             upstream.describe(plan)
             while unsent([plan]):
@@ -1137,8 +1164,160 @@ def switch(case):
     placement = first_placement([filler] + longs + shorts, case.decoders)
     assert None not in placement and placement[0] not in placement[1:], placement
     case.keep([filler], longs, shorts)
-    upstream.comment("switch plan: at least %d switches to never-run segments and %d to resumed segments" % (
-        NEVER_RUN_SWITCHES, RESUMED_SWITCHES))
+
+
+def straddle_segment(case, tables, mcus, gap, marker=False):
+    """Blocks and data of a segment with a 0xFF at byte 15 of a line just after some of its MCUs.
+
+    The MCU after each such end starts with a luma DC difference of 2,047, coded as eight ones, a zero
+    and eleven ones, and a byte of those ones lands on byte 15 of a line. The window then holds 0 or 9
+    to 12 bits of a symbol that needs 20. Such lines are at least gap lines apart. With marker, the data
+    stops after one of the last MCUs with its fill bits, then a 0xFF on byte 15 of a line and a restart
+    marker code, and zero bytes fill the marker's line. Returns the blocks, the encoded segment and the
+    lines that end with the 0xFF.
+    """
+    rng = case.rng
+    dc_bits = bytearray([1] * 8 + [0] + [1] * 11)
+    encoder = SegmentEncoder(tables)
+    plain = bytearray()
+    blocks = []
+    cuts = []
+    forced = False
+    for mcu in range(mcus):
+        leading = [Block(LUMA, 2047, MEDIUM.block(rng, LUMA).ac)] if forced else []
+        closing = marker and mcu >= mcus - 8
+        last_line = cuts[-1] if cuts else -1
+        wanted = (mcu < mcus - 1 or closing) and len(plain) + plain.count(0xFF) >= 16 * (last_line + gap) - 32
+        forced = False
+        found = False
+        for _ in range(4000 if wanted else 1):
+            candidate = leading + [MEDIUM.block(rng, component) for component in MCU_COMPONENTS[len(leading):]]
+            if not wanted:
+                break
+            trial = SegmentEncoder(tables)
+            for block in candidate:
+                trial.block(block)
+            end = len(encoder.bits) + len(trial.bits)
+            tail = encoder.bits[8 * len(plain):] + trial.bits
+
+            # Find the plain byte that must land on byte 15, the marker's 0xFF after the fill bits or a byte of ones
+            if closing:
+                tail += bytearray([1] * (-end % 8))
+                first = -(-end // 8)
+            elif end % 8 == 0 or end % 8 >= 4:
+                tail += dc_bits
+                first = (end + 12) // 8 if end % 8 else end // 8
+            else:
+                continue
+            whole = plain + bytes(int("".join(map(str, tail[i:i + 8])), 2)
+                                  for i in range(0, 8 * (first - len(plain)), 8))
+            position = first + whole.count(0xFF)
+            if position % 16 == 15 and position // 16 >= last_line + gap:
+                cuts.append(position // 16)
+                found = True
+                break
+        for block in candidate:
+            encoder.block(block)
+        blocks.extend(candidate)
+        plain.extend(bytes(int("".join(map(str, encoder.bits[i:i + 8])), 2)
+                           for i in range(8 * len(plain), len(encoder.bits) - len(encoder.bits) % 8, 8)))
+        if found and closing:
+            break
+        forced = found
+    encoded = encoder.finish()
+    if marker:
+        assert found and closing, "no line end for the marker"
+        marker_code = bytes((0xFF, 0xD0 + rng.randrange(8)))
+        encoded = dataclasses.replace(encoded, data=pad_to_line(encoded.data + marker_code))
+    return blocks, encoded, cuts
+
+
+def straddle_pairs(case, tables):
+    """Two straddle segments on each of half the decoders, given lines in turn.
+
+    Each segment is sent up to one line past a line that ends with a 0xFF, so it waits at the start of
+    an MCU with the 0xFF unresolved, and it is switched out when its partner receives lines. It is
+    resumed once its own next lines arrive, and the second window then starts on byte 15 with the
+    0xFF. Half the pairs end one segment with a marker across the line end instead (BAD_MARKER).
+    """
+    upstream = case.upstream
+    rng = case.rng
+    paired = case.decoders // 2
+    upstream.comment("straddles: fillers, then two segments on each other decoder that wait in turn at a 0xFF "
+                     "that ends a line")
+    fillers = []
+    for _ in range(case.decoders - paired):
+        plan = case.plan(tables, case.blocks(MEDIUM, 1))
+        plan.length = 16 * 448
+        fillers.append(plan)
+    segments = []
+    for index in range(2 * paired):
+        marker = index < paired and index % 2 == 0
+        blocks, encoded, cuts = straddle_segment(case, tables, 24, 8, marker)
+        plan = case.plan(tables, blocks, encoded=encoded)
+        if marker:
+            plan.mcus = 24
+            case.expect[plan.number] = (BAD_MARKER, len(blocks))
+        split_lines(case, plan, (1, 4), [cut + 1 for cut in cuts])
+        if marker:
+            # Close apart from the marker's line, so that the segment waits at the 0xFF before it
+            plan.pieces.append(b"")
+        segments.append(plan)
+    placement = first_placement(fillers + segments, case.decoders)
+    pairs = [[plan for plan, decoder in zip(segments, placement[len(fillers):]) if decoder == index]
+             for index in range(len(fillers), case.decoders)]
+    assert [len(pair) for pair in pairs] == [2] * paired, placement
+    for plan in fillers + segments:
+        upstream.describe(plan)
+    case.interleave(fillers)
+
+    # Send one segment of each pair up to its next hold, then give it time to decode up to the 0xFF.
+    # Segments open in descriptor order.
+    turn = 0
+    while unsent(segments):
+        chosen = []
+        for pair in pairs:
+            left = unsent(pair)
+            if left:
+                chosen.append(pair[turn] if pair[turn] in left else left[0])
+        for plan in sorted(chosen, key=lambda plan: plan.number):
+            upstream.packet(plan)
+            while plan.cursor not in plan.holds and unsent([plan]):
+                upstream.packet(plan)
+        turn = 1 - turn
+        upstream.wait(rng.randint(500, 700))
+    case.keep(fillers, segments)
+
+
+def stuffed_at_line_end(case, tables, line):
+    """Blocks of a short segment with a 0xFF on byte 15 of the given line and its stuffed zero on the next.
+
+    A luma block with a DC difference of 2,047 gives the 0xFF.
+    """
+    rng = case.rng
+    for _ in range(20000):
+        blocks = case.blocks(MEDIUM, 1)
+        index = rng.randrange(4)
+        blocks[index] = Block(LUMA, 2047, blocks[index].ac)
+        encoded = encode_segment(tables, blocks)
+        if len(encoded.data) > 16 * line + 16 and encoded.data[16 * line + 15] == 0xFF:
+            return blocks, encoded
+    raise AssertionError("no 0xFF at the end of line %d" % line)
+
+
+def marker_at_line_end(case, tables, line):
+    """Blocks of a short segment whose data ends on byte 14 of the given line, then a restart marker.
+
+    An MCU of sparse blocks takes about 11 bytes.
+    """
+    rng = case.rng
+    for _ in range(20000):
+        blocks = case.blocks(SPARSE, 1 + 2 * line)
+        encoded = encode_segment(tables, blocks)
+        if len(encoded.data) == 16 * line + 15:
+            marker = bytes((0xFF, 0xD0 + rng.randrange(8)))
+            return blocks, dataclasses.replace(encoded, data=encoded.data + marker)
+    raise AssertionError("no data that ends on byte 14 of line %d" % line)
 
 
 def reset(case):
