@@ -45,7 +45,7 @@ outline. Figures are from the runs named beside them (records in runs/).
 | clock, mode `func` | 1.111 ns at SS and FF | partition +164.4 ps setup, +9.3 ps hold (extracted, all corners); top setup met in every mode and corner, hold -19.8 ps at FF (161 ends, on paths from the input ports); flat timing not run on this outline | signoff-part-south-row, route-top-south-row (partial sign-off) |
 | throughput | at least 475 symbols per kcycle per decoder | 481.1 | sign-off bench run `workload`, signoff-part-south-row |
 | sparse blocks | bounded by the tensor port | 151.4 symbols per kcycle per decoder | sign-off bench run `sparse`, signoff-part-south-row |
-| context switch | at most 9 cycles | at most 3 cycles to never-run (74) and resumed (43) segments | `make switch-check` (run `switch`) |
+| context switch | at most 9 cycles | at most 3 cycles to never-run (99) and resumed (89) segments | `make switch-check` (run `switch`) |
 | decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 14,116 + 47,703 = 160,631 cells | signoff-part-south-row, top synthesis |
 | partition utilization | 54% | 54.6% routed | own check utilization on signoff-part-south-row |
 | partition aspect, die | within 1.5:1; at most 18,700 um2 | 113.184 x 164.160 um, 1.450:1, 18,580 um2 | signoff-part-south-row |
