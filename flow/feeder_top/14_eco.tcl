@@ -51,41 +51,58 @@ layout_begin_trial
 remove_fillers
 global_route -start_incremental
 
-# Repair slew and load on the scan enable's nets that break a limit once extracted, and on no other net
-# Placement prices every layer alike, and the scan enable nets that the
-# placement stages buffered over 250 um came out of the route with slews up
-# to 1.6 ns. A repair of every net buffered 9,188 nets, most of them for
-# sharper edges over the partitions, and their new route did not close; a
-# repair of the 296 nets over a limit also buffered the clock gates' enables
-# and left setup at -132.5 ps where it came to -11.5 ps without it (run
-# route-top-mesh-offset). The scan enable is held at 0 in mode func, so its
-# repair costs that mode no time.
-set scan_enable [scan_enable_nets]
-set limited {}
-foreach limit {-max_slew -max_capacitance} {
-    with_output_to_variable text {report_check_types $limit -violators}
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
-            continue
-        }
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        if {$inst eq "NULL"} {
-            error "route: no instance $inst_name of a pin over its $limit"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        if {[dict exists $scan_enable [$net getName]]} {
-            dict set limited [$net getName] $net
+# Repair slew and load on every net that breaks a limit once extracted, the scan enable's included
+# Placement prices every layer alike, and nets that the placement stages
+# buffered over 100 um came out of the route with slews up to 0.57 ns. The
+# scan enable is held at 0 in mode func, where the timer reports no slew on
+# its nets (72 pins over a limit against 245 with the case lifted, run
+# route-top-fences), so the case is lifted while the violators are found and
+# repaired. Clock nets are left to the tree. Hold buffers are barred from
+# this repair, because a HB1xp67 that the repair chose drove 116 um of the
+# scan enable at 0.48 ns.
+proc repair_limited_nets {label} {
+    global dont_use_cells layout_repair_case_ports
+    set block [ord::get_db_block]
+    set scan_enable [scan_enable_nets]
+    unset_case_analysis [get_ports scan_en]
+    set limited {}
+    foreach limit {-max_slew -max_capacitance} {
+        with_output_to_variable text {report_check_types $limit -violators}
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+                continue
+            }
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+            if {$inst eq "NULL"} {
+                error "route: no instance $inst_name of a pin over its $limit"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                dict set limited [$net getName] $net
+            }
         }
     }
+    set on_scan_enable [llength [lmap name [dict keys $limited] {expr {[dict exists $scan_enable $name] ? 1 : [continue]}}]]
+    set_dont_use {HB*}
+    repair_nets_alone $limited {*}$layout_repair_case_ports
+    unset_dont_use {HB*}
+    set_dont_use $dont_use_cells
+    set_case_analysis 0 [get_ports scan_en]
+    puts "route: [dict size $limited] nets over a slew or load limit repaired $label, $on_scan_enable of them on the scan enable"
 }
-repair_nets_alone $limited {*}$layout_repair_case_ports
-puts "route: [dict size $limited] of the scan enable's [dict size $scan_enable] nets over a slew or load limit repaired"
+repair_limited_nets "before hold repair"
 
 # Repair hold, and setup only where it fails, changing as few cells as it can
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 {*}$layout_eco_setup_moves
+if {[worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$layout_eco_setup_moves
 }
+
+# Repair the nets that hold buffers left over a limit, then hold again
+# A hold buffer on a scan input drove its wire at 0.41 ns after the repair
+# above (run route-top-fences).
+repair_limited_nets "after hold repair"
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 join_groups
 detailed_placement
 

@@ -88,10 +88,15 @@ foreach port [$block getBTerms] {
 # over 250 um came out of the route with slews up to 1.6 ns. A tree of 60 um
 # wires with a third of each limit in hand still reached 0.68 ns routed in
 # the crowded north margin (run route-top-straps), so its wires are kept to
-# 40 um with two fifths of each slew limit in hand.
+# 40 um with two fifths of each slew limit in hand. Hold buffers are barred
+# from the tree, since a HB1xp67 chosen for it drove a 116 um net at 0.48 ns
+# once routed (run route-top-fences).
 estimate_parasitics -placement
+set_dont_use {HB*}
 repair_nets_alone [scan_enable_nets] {*}$layout_repair_case_ports -max_wire_length 40 \
     -slew_margin 40 -cap_margin 30
+unset_dont_use {HB*}
+set_dont_use $dont_use_cells
 
 # Repair slew and load of the other nets
 repair_design {*}$layout_repair_case_ports

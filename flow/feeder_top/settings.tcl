@@ -68,6 +68,9 @@ set clock_buffer_distance 100
 set setup_margin 10.0
 set hold_margin 10.0
 set eco_hold_margin 8.0
+# Rerouting the ECO's nets cost the chain through the north units 24.7 ps
+# (run route-top-fences), so setup is repaired with that much in hand.
+set eco_setup_margin 25.0
 
 # Fill
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
