@@ -104,11 +104,15 @@ odb::dbObstruction_destroy $band_guard
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-# Write the modelled bump sites
+# Write the modelled bump pads
 # Each rail has a bump about every 54 um on its M9 straps, in seven rows from
 # 23.4 um inside the bottom partitions' south edge to as far inside the top
 # row's north edge, so every partition has one bump of each rail over its
-# 84 um row of RAMs. VSS bumps sit 27 um east of the VDD bumps.
+# 84 um row of RAMs. VSS bumps sit 27 um east of the VDD bumps. Each bump is
+# a 16 um square pad centred between two straps of its rail, and feeds both
+# straps at points 2 um apart across its height. With one point a bump, the
+# current of the thin M9 crowded into that point (3.17% of drop on VDD and
+# 4.18% on VSS, run signoff-top-fences).
 set array_bottom [[$block getDieArea] yMax]
 set array_top 0
 foreach inst [$block getInsts] {
@@ -141,6 +145,7 @@ foreach net_name {VDD VSS} shift {0.0 27.0} {
         set first_x [lindex $straps 0]
     }
     set sites {}
+    set pads 0
     set next_x [expr {$first_x + $shift}]
     foreach x $straps {
         if {$x < $next_x - 0.01} {
@@ -152,11 +157,22 @@ foreach net_name {VDD VSS} shift {0.0 27.0} {
             if {$x * $dbu >= [$notch xMin] && $y * $dbu >= [$notch yMin] - 1.0 * $dbu} {
                 continue
             }
-            lappend sites [format {["M9", %.3f, %.3f]} $x $y]
+            # Pair the strap with the next one of its rail, or the one before beside the notch or the edge
+            set pair [lsearch -exact -real $straps $x]
+            set other [lindex $straps [expr {$pair + 1}]]
+            if {$other eq "" || ($other * $dbu >= [$notch xMin] && $y * $dbu >= [$notch yMin] - 9.0 * $dbu)} {
+                set other [lindex $straps [expr {$pair - 1}]]
+            }
+            foreach strap [list $x $other] {
+                for {set step -4} {$step <= 4} {incr step} {
+                    lappend sites [format {["M9", %.3f, %.3f]} $strap [expr {$y + 2.0 * $step}]]
+                }
+            }
+            incr pads
         }
     }
     puts $bump_file "sources.$net_name = \[[join $sites {, }]\]"
-    puts "floorplan: [llength $sites] $net_name bumps"
+    puts "floorplan: $pads $net_name bumps, [llength $sites] source points"
 }
 close $bump_file
 
