@@ -56,9 +56,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 60
 set clock_leaf_size 16
 # Leaves of 40 um in the thin fences of the north margin came out with
-# 67.9 ps of clock slew at TT (run route-top-straps), over 60 ps. Leaves of
-# 25 um still gave 72.9 ps there (run route-top-south-row), where the route
-# is crowded, so the leaf size alone does not settle it.
+# 67.9 ps of clock slew at TT (run route-top-straps), over 60 ps, and leaves
+# of 25 um with 72.9 ps (run route-top-south-row). The leaf buffers stood
+# outside the fences, far from their registers; once they were moved into
+# the fences, the clock slew check passed (run route-top-fences).
 set clock_leaf_diameter 25
 set clock_buffer_distance 100
 
