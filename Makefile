@@ -70,8 +70,10 @@ runs/$(PART).png: $(PART_BUILD)/$(PART)_final.def flow/$(PART)/picture.tcl
 	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -exit -no_splash flow/$(PART)/picture.tcl
 
 # Whole sign-off of the routed partition
+# SIGNOFF_FLAGS passes options to both levels' runs, such as --record.
+SIGNOFF_FLAGS ?=
 signoff-part: route-part views-part
-	taskset -c $(CPUS) signoff run signoff/$(PART).toml
+	taskset -c $(CPUS) signoff run signoff/$(PART).toml $(SIGNOFF_FLAGS)
 
 # Every level from its sources to GDS, each level's whole sign-off run, then the project's own checks
 # Each step runs even when an earlier one fails, and the target fails if any did.

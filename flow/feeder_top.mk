@@ -80,7 +80,7 @@ $(TOP_BUILD)/$(TOP)_own.gds: $(TOP_BUILD)/$(TOP)_final.def $(TOP_BUILD)/15_final
 
 # Whole sign-off of the routed top; the partition's own run must stand on the same GDS and RTL
 signoff-top: route-top gds-top
-	taskset -c $(CPUS) signoff run signoff/$(TOP).toml
+	taskset -c $(CPUS) signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 $(TOP_BUILD)/reports/placed_timing_func.rpt: $(TOP_BUILD)/7_report.sha
 	@echo "layout: $(TOP) 7_report"
