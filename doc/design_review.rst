@@ -281,7 +281,8 @@ port registers, the stretched reset and the two new statuses.
      - moderate
      - The partition's tree measures 196 ps at SS, under its 280 ps share,
        so the 595 ps total is checked as a whole, without derates.
-     - clock arrival script on the flat extracted run (not yet run)
+     - clock arrival script on the flat extracted run: insertion at most
+       534.7 ps at SS (run route-top-fences)
    * - DR-28
      - The reset pages disagreed on the edge at which the partitions leave
        reset and on the edge at which ``s_axis_tready`` rises.
@@ -395,9 +396,12 @@ reviews above were, and the cases below are those that it had to settle.
        after its last beat is written. The unit's latency is unchanged, so
        the loop takes all 16 cycles (12 in the writer, 4 in the partition)
        with no register on the beat or credit path at the top, and the top
-       synthesizes to 47,703 cells.
+       synthesizes to 47,703 cells. Once the cell limit was raised, the
+       path was judged again on its timing: without a register it keeps
+       +289.6 ps of setup at SS and +8.45 ps of hold at FF on the routed top,
+       so it stays without one.
      - run ``workload`` (477.9 symbols per 1,000 cycles per decoder);
-       sign-off's size check
+       sign-off's size check; beat path timing in run route-top-fences
 
 Changes for the south-row partition
 -----------------------------------

@@ -154,7 +154,10 @@ channels around the middle line and the chain's bottom run passes straight
 along the bottom of the die (with the unit of column 3 against the middle
 line the router left 5,846 markers where that run turned, run
 route-top-pipeline); the top row's units in the north margin
-above their partitions, beside their link stages; and the units of columns 4
+above their partitions, beside their link stages, in fences only as deep as
+their area needs, so that the margin's upper rows stay open to the buffers
+of the scan enable, the clock and the repairs (run route-top-fences); and
+the units of columns 4
 and 5 east of their partitions, against the middle line below the band. The
 chain's pipeline register is fenced at the far end of the channel between
 columns 3 and 4, well below the notch's mouth, so that the western runs come
@@ -194,6 +197,13 @@ SRAM clock pins hang on the same leaf level as the registers that they
 exchange data with, because the symbol loop starts and ends at the lookup
 macro's clock pin: a gap between macro and flop arrivals lands on the
 partition's worst path for setup and hold alike.
+
+The tree builder keeps its buffers out of the fences, which left the gather
+units' leaf buffers up to 60 um from their registers. After the tree is
+built, every clock buffer whose loads all lie in one fence is placed at its
+loads' centre inside that fence, from the leaves up, and the skew through
+both levels came to 90.2 ps at SS and 61.6 ps at FF in the flat extracted
+run (run route-top-fences).
 
 Budgets
 -------
