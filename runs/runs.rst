@@ -373,3 +373,36 @@ macros included.
      - n/a
      - n/a
      - n/a
+   * - route-top-fences
+     - 2026-12-23
+     - feeder_top
+     - clock buffers moved into the fences, north-margin fences as deep as their area needs, every net over a limit repaired in the ECO (build F)
+     - +13.4
+     - 0
+     - +7.9 at FF
+     - 2 gcell edges
+     - 0 router markers
+     - 239,314 (die)
+     - 85.2% of the L
+   * - signoff-top-fences
+     - 2026-12-23
+     - feeder_top
+     - whole sign-off run of route-top-fences, recorded; every check but the drop passed, which passed with the pad model (2.00% VDD, 2.11% VSS)
+     - +5.5
+     - 0
+     - +3.9 at FF
+     - n/a
+     - DRC and LVS pass
+     - 239,314 (die)
+     - 85.2% of the L
+   * - handoff-fences
+     - 2026-12-23
+     - both
+     - make handoff on the layouts of route-top-fences and route-part-north-row-cut; every view read back
+     - +13.5
+     - n/a
+     - +7.9 at FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
