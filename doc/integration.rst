@@ -7,36 +7,30 @@ L-shaped, so that the NPU tensor buffer can take its northeast corner, and it
 is delivered as the views that ``make handoff`` writes to ``build/handoff``.
 These notes are for you if you place it. The ports and protocols are given in
 the feeder interface page, and the floorplan, clocking and budgets in the
-plan. Unless a figure names another run, it comes from run handoff-views
-(the run record of that name), on the routed layouts of commit ``f099705``,
-which are those of runs route-top-mesh-offset and signoff-part-frozen.
-
-The partition's outline was redrawn after that run (design review DR-26),
-and the top's box with it. The box is now 648.864 by 368.820 um, and the
-notch lies east of x 389.286 um and north of y 184.410 um (run
-route-top-south-row). The hand-off views of the new outline have not been
-built yet, so the coordinates, pin spans and clock figures below are those of
-the earlier outline, and they move with the new one.
+plan. Unless a figure names another run, it comes from run handoff-fences
+(the run record of that name), on the routed layouts of runs
+route-top-fences and route-part-north-row-cut, which passed their sign-off
+runs.
 
 Outline
 -------
 
-The block's box is 653.184 by 381.780 um, with its origin at the southwest
-corner. The notch is the part east of x 391.878 um and north of y 190.890 um,
-a box of 261.306 by 190.890 um. The feeder places, routes and connects
+The block's box is 648.864 by 368.820 um, with its origin at the southwest
+corner. The notch is the part east of x 389.286 um and north of y 184.410 um,
+a box of 259.578 by 184.410 um. The feeder places, routes and connects
 nothing there: no cell, wire, pin, obstruction or supply strap. The L
-therefore covers 199,491.9 um2 of the 249,372.6 um2 box. Its corners, in um,
+therefore covers 191,445.4 um2 of the 239,314.0 um2 box. Its corners, in um,
 are:
 
 =====  =========  =========
 Point  x          y
 =====  =========  =========
 1      0          0
-2      653.184    0
-3      653.184    190.890
-4      391.878    190.890
-5      391.878    381.780
-6      0          381.780
+2      648.864    0
+3      648.864    184.410
+4      389.286    184.410
+5      389.286    368.820
+6      0          368.820
 =====  =========  =========
 
 Each view draws the L in its own way. The abstract gives it as two boxes on
@@ -66,20 +60,20 @@ floorplan with the table below, whose figures are read from the abstract.
        (293 pins)
      - west
      - M4, M6
-     - y 166.9 to 214.8 um, around the middle line at 190.9 um
+     - y 160.4 to 208.4 um, around the middle line at 184.4 um
    * - ``tbuf_*``, ``cpl_*`` (561 pins)
      - notch, horizontal inner edge
      - M5
-     - x 392.8 to 634.8 um at a pitch of 0.432 um, each pin 0.6 um long
-       and ending 0.1 um below y 190.890 um
+     - x 390.2 to 632.2 um at a pitch of 0.432 um, each pin 0.6 um long
+       and ending 0.1 um below y 184.410 um
    * - ``clk``
      - south
      - M7
-     - x 326.592 to 326.624 um, the middle of the edge
+     - x 324.416 to 324.448 um, the middle of the edge
 
-Along the notch edge the pins run ``tbuf_data`` (x 392.8 to 613.6 um),
+Along the notch edge the pins run ``tbuf_data`` (x 390.2 to 611.0 um),
 ``tbuf_addr``, ``tbuf_valid``, ``tbuf_ready``, then the completion ports up
-to x 634.8 um. The west pins lie within 24 um of the middle line. In the
+to x 632.2 um. The west pins lie within 24 um of the middle line. In the
 abstract the pins stand inside the obstructed L on their own layers, as in
 the partition's abstract, so your router reaches them from the edge they
 stand on.
@@ -93,23 +87,24 @@ the middle channel and spreads east and west along the middle line. The
 specification limits the insertion delay to 595 ps at every register and
 SRAM clock pin through both levels, so that the tensor port's registers can
 be matched to the NPU's tree. Match your tree to the arrivals at those port
-registers, which the flat extracted run of handoff-views gives as follows
+registers, which the flat extracted run of handoff-fences gives as follows
 (without derates):
 
 ==========================================  =================  =================
 Pins                                        SS                 FF
 ==========================================  =================  =================
-tensor and completion port registers (562)  466.2 to 507.5 ps  303.8 to 330.3 ps
-every register and SRAM clock pin (49,249)  up to 568.6 ps     up to 404.9 ps
-spread across both levels                   137.4 ps           119.1 ps
-spread inside a partition                   at most 41 ps      at most 24 ps
+tensor and completion port registers (562)  481.5 to 515.4 ps  306.1 to 325.0 ps
+every register and SRAM clock pin (49,265)  up to 520.3 ps     up to 337.4 ps
+spread across both levels                   86.8 ps            58.7 ps
+spread inside a partition                   at most 54.3 ps    at most 30.5 ps
 ==========================================  =================  =================
 
-The spread across both levels is over its 100 ps limit at both corners, and
-is open. The sign-off run signoff-top-routed, which extracts the same layout
-with its own parasitics, read 593.4 ps of insertion delay and a spread of
-152.1 ps at SS. The two runs extract the same layout differently, so allow
-for about 25 ps between them. The per-pin table is the hand-off view ``clock_arrivals.tsv``.
+The latest arrival at the tensor port registers is 515.4 ps at SS and
+325.0 ps at FF. The own clock arrival check on the parasitics that the
+sign-off runs extract from the same layouts read an insertion delay of
+534.7 ps and a spread of 90.2 ps at SS (run route-top-fences). The two runs
+extract the same layout differently, so allow for about 15 ps between them.
+The per-pin table is the hand-off view ``clock_arrivals.tsv``.
 
 Each timing model carries its clock insertion as clock tree path arcs on
 ``clk``, so a tree builder that reads them balances the block. At the
@@ -118,8 +113,8 @@ smallest input slew the models give:
 ===============  =================  =================  =================
 Model            SS                 TT                 FF
 ===============  =================  =================  =================
-``feeder_top``   415.3 to 551.5 ps  328.8 to 449.1 ps  278.8 to 397.5 ps
-``decode_part``  155.2 to 187.0 ps  118.6 to 142.1 ps  97.9 to 116.8 ps
+``feeder_top``   419.9 to 534.4 ps  324.4 to 410.4 ps  272.6 to 346.1 ps
+``decode_part``  188.8 to 246.5 ps  142.9 to 180.8 ps  116.8 to 145.4 ps
 ===============  =================  =================  =================
 
 These are rising-edge figures. The partition's count from its own clock pin,
@@ -152,21 +147,22 @@ Supply
 
 The feeder's power mesh is on M8 and M9. Pairs of 1.6 um straps repeat every
 10.8 um on both layers, and the M9 straps are the supply pins of the
-abstract: 61 for ``VDD`` and 60 for ``VSS``, none of them in the notch.
+abstract: 61 for ``VDD`` and 61 for ``VSS``, none of them in the notch.
 Connect your grid or bumps to the M9 straps. The feeder's own drop was
-measured from modelled bump sites on M9, 76 for ``VDD`` and 69 for ``VSS``
+measured from modelled bump pads on M9, 72 for ``VDD`` and 69 for ``VSS``
 about 54 um apart, with one of each rail over every partition's south macro
-row. If your grid lands on the straps more sparsely, the feeder's drop grows.
+row. Each pad is 16 um square and lands on two straps of its rail. If your
+bumps land on the straps more sparsely, or on one strap each, the feeder's
+drop grows.
 
 The specification allows 3% of static IR drop per rail, and in a hierarchy
 the drops of the levels add. The feeder's 3% is split as 0.5% in the
 partition and 2.5% at the top, both measured from the M9 bump sites. The
 drop in your grid from the supply to those sites is outside the feeder's
 budget, so you must hold it to what your chip's limit leaves after the
-feeder's 3%. Note that the feeder does not meet its own share yet: sign-off
-measured 0.464% in the partition (signoff-part-frozen) and 9.79% on ``VDD``
-and 3.90% on ``VSS`` at the top (signoff-top-routed). Plan your grid against
-those figures until the top's drop is closed.
+feeder's 3%. Sign-off measured 0.38% on ``VDD`` and 0.28% on ``VSS`` in the
+partition (signoff-part-south-row), and 2.00% on ``VDD`` and 2.11% on
+``VSS`` at the top with the pad model (run route-top-fences).
 
 Reset sequence
 --------------
@@ -219,9 +215,9 @@ way in and another on the way out, 128 port registers in all, so it is two
 registers longer at the top's ports than inside the partition. Every scan
 flop has only an inverted output, so a chain inverts once for each scan flop,
 and the port registers do not invert. Hold ``scan_en`` at 0 in mission mode.
-The lengths below were traced through the hand-off netlists of both levels
-by the scan shift check's tracer (run handoff-views; the shift itself was
-not simulated in that run).
+The lengths below were traced through the final netlists of both levels by
+the scan shift check, which also shifted a pattern through every chain
+(run route-top-fences).
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +247,7 @@ not simulated in that run).
      - 425
      - yes
 
-All 49,049 scan flops of both levels lie on a chain.
+All 49,065 scan flops of both levels lie on a chain.
 
 Hand-off views
 --------------
@@ -328,16 +324,12 @@ Note these limits of the views and of what was read back:
 * The timing models cover mode ``func`` alone, with ``scan_en`` held at 0.
   They are written with the constraints' derates set, which changes their
   setup and hold arcs but not their clock-to-output or clock tree path arcs
-  (compared on the partition's SS model in handoff-views).
+  (compared on the partition's SS model in handoff-views, an earlier run).
 * ASAP7 has one set of extraction rules, so the three parasitics files of a
-  level come from the same extraction. The top's was extracted across the
-  route's remaining faults at two groups of partition beat pins (50 router
-  markers after the ECO; sign-off found 46 LVS shorts there in
-  signoff-top-routed), and the extractor reports 93 nets that touch another
-  net's metal.
+  level come from the same extraction.
 * No router was run against the abstracts, the GDS files had no DRC or LVS
-  in handoff-views (sign-off runs those on the same layouts), and the
-  netlists were not simulated there.
+  in handoff-fences (sign-off ran those on the same layouts and passed), and
+  the netlists were not simulated there.
 * The models were not compared with a flat timing run. Sign-off does not
   judge a block's model against its layout either.
 * The abstracts carry no antenna values.
