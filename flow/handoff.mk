@@ -110,19 +110,26 @@ handoff-clock: $(HANDOFF_DIR)/clock_arrivals.tsv
 HANDOFF_FLAT := FLAT_TOP_NETLIST=$(HANDOFF_TOP)/$(TOP).v FLAT_PART_NETLIST=$(HANDOFF_PART)/$(PART).v \
 	FLAT_TOP_PARASITICS=$(HANDOFF_TOP)/parasitics FLAT_PART_PARASITICS=$(HANDOFF_PART)/parasitics
 
+# A run is named by its corner for mode func, or CORNER_MODE
+handoff_clock_corner = $(firstword $(subst _, ,$(1)))
+HANDOFF_CLOCK_RUNS := SS FF SS_shift FF_shift
+
 $(HANDOFF_DIR)/clock/clock_arrivals_%.txt: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_PART)/$(PART).v \
-		$(HANDOFF_TOP)/parasitics/%.spef $(HANDOFF_PART)/parasitics/%.spef flow/flat/clock_arrivals.tcl \
+		$(HANDOFF_TOP)/parasitics/$$(call handoff_clock_corner,$$*).spef \
+		$(HANDOFF_PART)/parasitics/$$(call handoff_clock_corner,$$*).spef flow/flat/clock_arrivals.tcl \
 		flow/flat/load.tcl flow/flat/settings.tcl constraints/$(TOP).sdc
 	@mkdir -p $(@D)
 	@echo "handoff: flat clock arrivals at $*"
-	@$(HANDOFF_FLAT) FLAT_CORNER=$* FLAT_REPORT=$@ $(FLAT_TIMER) flow/flat/clock_arrivals.tcl \
+	@$(HANDOFF_FLAT) FLAT_CORNER=$(call handoff_clock_corner,$*) FLAT_MODE=$(or $(word 2,$(subst _, ,$*)),func) \
+		FLAT_REPORT=$@ $(FLAT_TIMER) flow/flat/clock_arrivals.tcl \
 		>$(@D)/clock_arrivals_$*.log 2>&1 || { tail -20 $(@D)/clock_arrivals_$*.log; rm -f $@; exit 1; }
 	@grep "^flat:" $(@D)/clock_arrivals_$*.log
 
-$(HANDOFF_DIR)/clock_arrivals.tsv: $(HANDOFF_DIR)/clock/clock_arrivals_SS.txt $(HANDOFF_DIR)/clock/clock_arrivals_FF.txt \
+$(HANDOFF_DIR)/clock_arrivals.tsv: $(foreach run,$(HANDOFF_CLOCK_RUNS),$(HANDOFF_DIR)/clock/clock_arrivals_$(run).txt) \
 		scripts/clock_arrivals.py
 	@rm -f $@
-	@python3 scripts/clock_arrivals.py --report SS=$(word 1,$^) FF=$(word 2,$^) --handoff $@ \
+	@python3 scripts/clock_arrivals.py \
+		--report $(foreach run,$(HANDOFF_CLOCK_RUNS),$(run)=$(HANDOFF_DIR)/clock/clock_arrivals_$(run).txt) --handoff $@ \
 		>$(HANDOFF_DIR)/clock/clock_arrivals.log 2>&1; echo "handoff: clock check exit $$?"
 	@grep -E "insertion delay|skew across|PASS|FAIL" $(HANDOFF_DIR)/clock/clock_arrivals.log
 	@test -s $@ || { echo "handoff: no arrival table written"; tail -5 $(HANDOFF_DIR)/clock/clock_arrivals.log; exit 1; }

@@ -110,7 +110,8 @@ $(FLAT_DIR)/clock_arrivals_%.txt: FORCE
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $@
 	@echo "flat: clock arrivals at $*"
-	@FLAT_CORNER=$* FLAT_REPORT=$@ $(FLAT_TIMER) flow/flat/clock_arrivals.tcl >$(FLAT_DIR)/clock_arrivals_$*.log 2>&1 \
+	@FLAT_CORNER=$(firstword $(subst _, ,$*)) FLAT_MODE=$(or $(word 2,$(subst _, ,$*)),func) FLAT_REPORT=$@ \
+		$(FLAT_TIMER) flow/flat/clock_arrivals.tcl >$(FLAT_DIR)/clock_arrivals_$*.log 2>&1 \
 		|| { tail -20 $(FLAT_DIR)/clock_arrivals_$*.log; rm -f $@; exit 1; }
 	@grep "^flat:" $(FLAT_DIR)/clock_arrivals_$*.log
 
@@ -123,8 +124,11 @@ $(FLAT_DIR)/flat_%.rpt: FORCE
 		|| { tail -20 $(FLAT_DIR)/flat_$*.log; rm -f $@; exit 1; }
 	@grep "^flat:" $(FLAT_DIR)/flat_$*.log
 
-clock-arrivals: $(FLAT_DIR)/clock_arrivals_SS.txt $(FLAT_DIR)/clock_arrivals_FF.txt
-	$(call run_check,clock_arrivals,python3 scripts/clock_arrivals.py --report SS=$(word 1,$^) FF=$(word 2,$^) \
+# Clock arrivals in mode func at SS and FF, then in mode shift
+CLOCK_RUNS := SS FF SS_shift FF_shift
+clock-arrivals: $(foreach run,$(CLOCK_RUNS),$(FLAT_DIR)/clock_arrivals_$(run).txt)
+	$(call run_check,clock_arrivals,python3 scripts/clock_arrivals.py \
+		--report $(foreach run,$(CLOCK_RUNS),$(run)=$(FLAT_DIR)/clock_arrivals_$(run).txt) \
 		--handoff $(FLAT_DIR)/clock_arrivals_handoff.tsv)
 
 flat-timing: $(foreach run,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/flat_$(run).rpt)

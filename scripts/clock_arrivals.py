@@ -23,19 +23,22 @@ class Arrivals:
         self.missing = []
 
 
-def read_report(corner, path):
-    check.need_file(path, f"{corner} report")
-    arrivals = Arrivals(corner, path)
+def read_report(label, path):
+    check.need_file(path, f"{label} report")
+    arrivals = Arrivals(label, path)
+    corner, _, mode = label.partition("_")
     with open(path) as handle:
         lines = [line.rstrip("\n") for line in handle]
     if len(lines) < 3:
         check.fail(f"{path} holds {len(lines)} lines; is it cut short?")
 
-    # Check the heading: corner, derates and time unit
+    # Check the heading: corner, mode, derates and time unit
     words = lines[0].split()
     fields = dict(zip(words[3::2], words[4::2])) if words[:3] == ["#", "clock", "arrivals"] else {}
-    if fields.get("corner") != corner or fields.get("derates") != "none" or "unit" not in fields:
-        check.fail(f"{path} does not begin with the heading of a {corner} run without derates: '{lines[0]}'")
+    if (fields.get("corner") != corner or fields.get("mode") != (mode or "func")
+            or fields.get("derates") != "none" or "unit" not in fields):
+        check.fail(f"{path} does not begin with the heading of a {corner} run in mode {mode or 'func'} "
+                   f"without derates: '{lines[0]}'")
     scale = float(fields["unit"]) / 1e-12
     if not lines[1].startswith("# partitions "):
         check.fail(f"{path} names no partition instances on its second line")
@@ -147,8 +150,9 @@ def write_handoff(path, runs, misses):
 def main():
     parser = argparse.ArgumentParser(description="Judge insertion delay and skew from the flat run's clock arrivals "
                                                  "at every register and macro clock pin, and write the hand-off table.")
-    parser.add_argument("--report", nargs="+", required=True, metavar="CORNER=PATH",
-                        help="arrival report of each corner, such as SS=build/checks/flat/clock_arrivals_SS.txt")
+    parser.add_argument("--report", nargs="+", required=True, metavar="RUN=PATH",
+                        help="arrival report of each run, named CORNER for mode func or CORNER_MODE, "
+                             "such as SS=build/checks/flat/clock_arrivals_SS.txt")
     parser.add_argument("--handoff", required=True, help="table of earliest and latest arrivals to write")
     options = parser.parse_args()
 

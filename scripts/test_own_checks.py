@@ -95,6 +95,8 @@ def case_list(options):
         ("clock_arrivals pin without arrival", arrivals_case("no_arrival"), "FAIL", "no clock arrival", None),
         ("clock_arrivals report cut short", arrivals_case("cut_short"), "FAIL", "no closing line", None),
         ("clock_arrivals missing report", arrivals_case("absent"), "FAIL", "is missing", None),
+        ("clock_arrivals func report read as shift",
+         arrivals + [f"SS_shift={CASES}/clock_arrivals/good_SS.txt", good_ff], "FAIL", "in mode shift", None),
         ("flat_timing closed", timing_case(), "PASS", "over 4 runs", None),
         ("flat_timing setup miss", timing_case(func_SS="setup_miss"), "FAIL", "setup WNS -6.2", None),
         ("flat_timing hold miss", timing_case(shift_FF="hold_miss"), "FAIL", "hold WNS -1.4", None),

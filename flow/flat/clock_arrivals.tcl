@@ -3,7 +3,11 @@
 source flow/flat/settings.tcl
 source flow/flat/load.tcl
 set corner $::env(FLAT_CORNER)
-set instances [open_flat $corner func]
+set mode func
+if {[info exists ::env(FLAT_MODE)]} {
+    set mode $::env(FLAT_MODE)
+}
+set instances [open_flat $corner $mode]
 
 # Take the derates off, because skew is counted without the variation that the slack carries
 unset_timing_derate
@@ -31,7 +35,7 @@ set clock [lindex [all_clocks] 0]
 set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
 set head "([get_name $clock] ^) r "
 set report [open $::env(FLAT_REPORT) w]
-puts $report "# clock arrivals corner $corner mode func derates none unit [sta::unit_scale time]"
+puts $report "# clock arrivals corner $corner mode $mode derates none unit [sta::unit_scale time]"
 puts $report "# partitions $instances"
 set missing 0
 foreach entry $pins {
