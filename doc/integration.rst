@@ -311,7 +311,8 @@ the driver into every arc.
        way
      - KLayout, as above
    * - ``clock_arrivals.tsv``
-     - the flat run on the hand-off netlists and parasitics at SS and FF
+     - the flat run on the hand-off netlists and parasitics at SS and FF, in
+       modes ``func`` and ``shift``
      - the clock arrival check
 
 All files lie under ``build/handoff``. Its ``readback`` folder keeps the log
