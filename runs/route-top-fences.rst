@@ -138,8 +138,8 @@ Whole sign-off run
 ------------------
 
 The whole run of build F, signoff-top-fences (``signoff run
-signoff/feeder_top.toml -j 13 --record``, 43 minutes, DRC 2,546 s of it),
-passed 28 checks and failed the drop::
+signoff/feeder_top.toml -j 13 --record``, whose last check, DRC, ended
+2,546 s after the start) passed 28 checks and failed the drop::
 
     PASS  lvs          7 of 7 items passed, 994 s
     PASS  electrical   13 of 13 items passed, 723 s

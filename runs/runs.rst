@@ -406,3 +406,14 @@ macros included.
      - n/a
      - n/a
      - n/a
+   * - release-1.0
+     - 2026-12-24
+     - both
+     - make signoff from a clean checkout of 7d4df9e: SIGNOFF PASS at both levels, every own check passed, recorded; make handoff at 781df97
+     - +5.5 top, +164.5 partition
+     - 0
+     - +3.9 at FF (top), +2.5 flat
+     - n/a
+     - DRC and LVS pass
+     - 239,314 and 18,580 (dies)
+     - 85.2% of the L, 54.6%

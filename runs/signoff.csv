@@ -14,18 +14,18 @@ decode_part,setup_slack_ns,0.164454
 decode_part,synth_cells,14116
 decode_part,timed_endpoints,19330
 decode_part,wire_length_um,132700
-feeder_top,bench_measured_end_ns,10061.2
+feeder_top,bench_measured_end_ns,10001.2
 feeder_top,bench_sparse_symbols_per_kcycle_per_decoder,151.4
-feeder_top,bench_symbols_per_kcycle_per_decoder,477.4
-feeder_top,cell_area_um2,14568.5
-feeder_top,core_area_um2,249373
-feeder_top,die_area_um2,249373
+feeder_top,bench_symbols_per_kcycle_per_decoder,481.1
+feeder_top,cell_area_um2,13978.3
+feeder_top,core_area_um2,239314
+feeder_top,die_area_um2,239314
 feeder_top,excepted_endpoints,0
 feeder_top,exceptions,1
-feeder_top,hold_slack_ns,-0.002737
+feeder_top,hold_slack_ns,0.003905
 feeder_top,period_ns,1.111
-feeder_top,power_mw,436.183
-feeder_top,setup_slack_ns,-0.004063
+feeder_top,power_mw,435.035
+feeder_top,setup_slack_ns,0.005497
 feeder_top,synth_cells,47695
-feeder_top,timed_endpoints,114080
-feeder_top,wire_length_um,2.44039e+06
+feeder_top,timed_endpoints,114464
+feeder_top,wire_length_um,1.99269e+06

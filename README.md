@@ -10,7 +10,7 @@ SRAM macros, and the `feeder_top` logic that schedules segments to them and
 gathers their output.
 
 ![Routed top: eight partitions around the middle channel, the notch at the
-northeast (run route-top-mesh-offset)](runs/feeder_top.png)
+northeast (run route-top-fences)](runs/feeder_top.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the ports and
 protocols (doc/interface.rst), the partition and top units
@@ -19,63 +19,70 @@ and verification (doc/verification.rst). Runs are recorded in runs/.
 
 ## Status
 
-The design is not signed off. The partition `decode_part` passes its whole
-sign-off run (SIGNOFF PASS, run signoff-part-south-row, recorded in
-runs/signoff.csv) on the layout of commit `029f5ed`: a south row of facing
-RAM pairs in an outline of 113.184 x 164.160 um (18,580 um2, under the
-18,700 um2 limit), 54.6% utilization, and the context switch of design
-review DR-25, which now takes at most 3 cycles. The top `feeder_top` was
-laid out around that outline (run route-top-south-row, commit `102f8fe`,
-with the partition before its north-edge row was cut). Its static drop came
-to 0.99% on VDD and 1.27% on VSS once the band's top rows and the bottom
-margin were strapped (run route-top-straps, against 9.79% and 3.90%), and
-its beat-pin shorts are gone; its route now ends at 116 markers and 2 opens
-in the north margin above the channel between `u_dec6` and `u_dec7`, where
-global routing found the die's tightest area. A partial sign-off of that
-layout passes setup everywhere; open are hold on paths from the input ports (up to 19.8 ps at FF, against
-budgets counted from the port registers' mean clock arrival), 323 pins over
-the slew limit, one over its load limit, and a clock slew of 72.9 ps at TT
-(limit 60 ps) in gather unit 7's fence. No whole top
-sign-off run, flat timing or clock arrival report was made on the new
-outline; the last ones are those of signoff-top-routed on the earlier
-outline. Figures are from the runs named beside them (records in runs/).
+Both levels are signed off, and release 1.0 is tagged `v1.0`. From a clean
+checkout of commit `7d4df9e`, `make signoff` laid out both levels and
+gave SIGNOFF PASS for `decode_part` and `feeder_top`, and every own check
+passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
+built every hand-off view and read each one back. The figures below come
+from that run unless another run is named (records in runs/). Later commits
+add the clock arrival runs of mode `shift` and change documents and records;
+no layout script changed after `7d4df9e`.
+
+The partition is a south row of facing RAM pairs in an outline of
+113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
+gather units' clock buffers stand inside their fences, and the north
+margin's fences leave the rows above them open to buffers (run
+route-top-fences), which brought the skew through both levels from 137 ps
+to 90 ps and cleared the route, the slews and the clock slew.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, mode `func` | 1.111 ns at SS and FF | partition +164.4 ps setup, +9.3 ps hold (extracted, all corners); top setup met in every mode and corner, hold -19.8 ps at FF (161 ends, on paths from the input ports); flat timing not run on this outline | signoff-part-south-row, route-top-south-row (partial sign-off) |
-| throughput | at least 475 symbols per kcycle per decoder | 481.1 | sign-off bench run `workload`, signoff-part-south-row |
-| sparse blocks | bounded by the tensor port | 151.4 symbols per kcycle per decoder | sign-off bench run `sparse`, signoff-part-south-row |
+| clock, mode `func` | 1.111 ns at SS and FF | partition +164.5 ps setup, +9.3 ps hold; top +5.5 ps setup, +3.9 ps hold (sign-off, every mode and corner); flat +5.3 ps setup, +2.5 ps hold across both levels | release-1.0 |
+| throughput | at least 475 symbols per kcycle per decoder | 481.1 | sign-off bench run `workload` |
+| sparse blocks | bounded by the tensor port | 151.4 symbols per kcycle per decoder | sign-off bench run `sparse` |
 | context switch | at most 9 cycles | at most 3 cycles to never-run (99) and resumed (89) segments | `make switch-check` (run `switch`) |
-| decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 14,116 + 47,703 = 160,631 cells | signoff-part-south-row, top synthesis |
-| partition utilization | 54% | 54.6% routed | own check utilization on signoff-part-south-row |
-| partition aspect, die | within 1.5:1; at most 18,700 um2 | 113.184 x 164.160 um, 1.450:1, 18,580 um2 | signoff-part-south-row |
-| top box | 1.7 to 1.8:1, channels at most 12 um, at most 249,400 um2 | 648.9 x 368.8 um, 1.759:1, 239,314 um2, channels 11.7 and 11.9 um; 85.3% of the L in use | route-top-south-row |
-| partition insertion delay, skew | 280 ps share; 80 ps | 238.7 ps; 33.3 ps at SS | route-part-north-row-cut (flow's clock report), clocks check of signoff-part-south-row passes |
-| lookup macro against loop registers | within 15 ps | 6.1 and 7.2 ps at SS | route-part-north-row-cut |
-| insertion and skew through both levels | 595 ps; 100 ps | flow's estimate 98.7 ps at SS and 90.4 ps at FF; the flat clock arrival check was not run on this outline (152.1 ps on the earlier one) | route-top-south-row, signoff-top-routed |
-| hold buffers | under 10% (partition), 8% (top) | 2.95% in the partition; 4.05% at the top | own check hold_share on signoff-part-south-row and route-top-south-row |
-| SLVT share | at most 28% of cells | 7.7% of both levels' final cells | own check vt_share on route-top-south-row |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 0.99% VDD, 1.27% VSS | signoff-part-south-row, route-top-straps (partial sign-off) |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 93% and 85% | sign-off mutants (partition: signoff-part-south-row) |
-| coverage | 90% of lines and branches | partition 100% and 99.7%, top 100% and 100% | sign-off coverage |
-| scan | 8 chains a partition, 8 at the top | 72 chains; shift simulated through the final netlists of the earlier outline only | own check scan_shift on signoff-top-routed |
+| decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 14,116 + 47,695 = 160,623 cells | release-1.0 synthesis |
+| partition utilization | 54% | 54.6% routed | own check utilization |
+| partition aspect, die | within 1.5:1; at most 18,700 um2 | 113.184 x 164.160 um, 1.450:1, 18,580 um2 | release-1.0 |
+| top box | 1.7 to 1.8:1, channels at most 12 um, at most 249,400 um2 | 648.9 x 368.8 um, 1.759:1, 239,314 um2, channels 11.7 and 11.9 um; 85.2% of the L in use | release-1.0 |
+| insertion and skew through both levels | 595 ps; 100 ps | 534.7 ps at SS; 90.2 ps at SS and 61.6 ps at FF, the same in mode `shift`; latest tensor port register 515.4 ps at SS (hand-off table) | own check clock_arrivals |
+| partition skew, lookup macro gap | 80 ps; 15 ps | 53 ps in the flat run; 6.1 and 7.2 ps at SS | own check clock_arrivals; route-part-north-row-cut |
+| clock slew at TT | 60 ps | within the limit at every clock pin of both levels | sign-off clocks check |
+| hold buffers | under 10% (partition), 8% (top) | 2.95% in the partition; 3.08% at the top | own check hold_share |
+| SLVT share | at most 28% of cells | 4.7% of both levels' final cells | own check vt_share |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 2.00% VDD, 2.11% VSS, with the bumps modelled as 16 um pads | sign-off ir check |
+| slew, load, DRC, LVS | none over, clean | none over; DRC and LVS pass at both levels | sign-off electrical, drc and lvs checks |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 93% and 80% | sign-off mutants |
+| coverage | 90% of lines and branches | partition 100% and 99.7%, top 100% and 99.9% | sign-off coverage |
+| scan | 8 chains a partition, 8 at the top | 72 chains, each shifted through the final netlists | own check scan_shift |
 
 ## Closed and open
 
 Closed: the specification and review tables, the protocol models, the
 reference model and case generator, the RTL of both levels with the context
 switch of DR-25, the testbench with twelve sign-off runs and the run
-`switch`, constraints for both modes, synthesis of both levels, scan in both
-levels, the partition from its south-row floorplan to a signed-off GDS with
-its LEF, Liberty views and hand-off constraints, the top's static IR drop,
-and `make handoff`, which builds and reads back both levels' views
-(run handoff-views, on the earlier outline).
+`switch`, constraints for both modes, synthesis and scan of both levels,
+both layouts with their sign-off runs, the own checks, and the hand-off views
+of both levels (`make handoff`, described in doc/integration.rst).
 
-Open, each with its figure in signoff/pending: the top's route in the north
-margin (116 markers, 2 opens); hold on paths from the input ports and the
-slews at 323 pins; the clock slew at TT in the north margin; the flat timing and the
-clock arrival report, not yet run on the new outline; a whole top sign-off run on
-the new outline; release 1.0.
+Open: nothing stands in a pending list. These are known weaknesses:
+
+- Six sign-off mutants survive at each level, each listed with its reason in
+  doc/verification.rst. For the top's mutant 94 (decoder 5 reports a bad
+  code where it should wait for data) a better run is still to be written.
+  Two hand-made mutants of the fetch unit's second window survive the run
+  `switch`.
+- The reference model and the RTL differ on a broken `tkeep` and on data
+  packets over 64 bytes, which no test sends.
+- 32 `OAI221xp5` gates in the link units drive nothing, and the top's
+  netlist has 48 outputs without a load.
+- The top's drop check passes with the bumps modelled as 16 um pads on two
+  straps of their rail. With one point a bump it read 3.17% on VDD and 4.18%
+  on VSS (run route-top-fences), so a package whose bumps land on one strap
+  each needs the drop checked again.
+- The flat hold slack is +2.5 ps at FF, with the 8 ps uncertainty kept.
+- The trunk was left to the tree builder, not drawn on M6 and M7 with wider
+  rules; the skew through both levels met its limit without it.
 
 ## Building
 
