@@ -644,8 +644,10 @@ Bits        Field                       Use at the top
 15 to 0     segment number              ``cpl_id``
 21 to 16    stream number               ``cpl_stream``
 24 to 22    status                      ``cpl_status``
-30 to 25    context slot                marks the segment finished in its
-                                        decoder's ring accounting
+30 to 25    context slot                bits 26 and 25 mark the segment
+                                        finished in its decoder's ring
+                                        accounting, and bits 30 to 27 are
+                                        not read
 33 to 31    luma quantization slot      lowers that slot's use count
 36 to 34    chroma quantization slot    lowers that slot's use count
 127 to 37   zero

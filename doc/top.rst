@@ -41,7 +41,7 @@ Signal                   Width  From  Meaning
 ``finish_valid``         1      TW    a partition's completion has arrived
 ``finish_ready``         1      SC    taken
 ``finish_decoder``       3      TW    partition index
-``finish_slot``          6      TW    context slot
+``finish_slot``          2      TW    context slot modulo 4, its reservation entry
 ``finish_quant_luma``    3      TW    luma quantization slot
 ``finish_quant_chroma``  3      TW    chroma quantization slot
 ``notice_valid``         1      SC    a completion made by the scheduler
@@ -439,16 +439,20 @@ Store                 Contents                                     Bits (N = 8)
 ====================  ===========================================  ==============
 line slots            two lines of four beats and their address    8,512
                       for each link
-completion queues     four records of 37 bits and a 2-bit count    1,248
+completion queues     four records of 33 bits and a 2-bit count    1,120
                       of lines ahead for each link
-pipeline register     the first two runs' line and its address    532
+pipeline register     the first two runs' line and its address     532
 ``tbuf_*`` register   one line and its address                     532
 skid register         one line and its address                     532
 ``cpl_*`` register    one completion                               25
-completion gather     the first two runs' completion record        37
-finish register       slot and quantization slots, decoder index   15
+completion gather     the first two runs' completion record        33
+finish register       slot and quantization slots, decoder index   11
 notice register       one notice of the scheduler                  25
 ====================  ===========================================  ==============
+
+A gather unit stores 33 bits of each completion record. It leaves out bits 30
+to 27, the upper bits of the context slot, because the scheduler finds the
+segment's reservation entry from the slot's low two bits alone.
 
 The data registers have no reset. A trial synthesis of the writer alone gave
 about 23,700 cells, 13,100 of them flip-flops, for ``NUM_DECODERS`` of 8.
@@ -478,7 +482,7 @@ completion is on its way, and three cycles have passed since the last one
 left, while the unit's registered request may still show it. Once chosen, it
 travels in
 four cycles along the chain's runs: the choice register beside the arbiter, a
-pick register beside each unit, which gates the unit's record onto a 37-bit
+pick register beside each unit, which gates the unit's record onto a 33-bit
 chain in the same runs as the lines, a register before the last unit of each
 western run, and the gather register beside the line pipeline register. It
 then loads ``cpl_*`` and ``finish_*`` at the same edge, so the scheduler

@@ -70,7 +70,7 @@ module feeder_top #(
     logic        finish_valid;
     logic        finish_ready;
     logic [2:0]  finish_decoder;
-    logic [5:0]  finish_slot;
+    logic [1:0]  finish_slot;
     logic [2:0]  finish_quant_luma;
     logic [2:0]  finish_quant_chroma;
     logic        notice_valid;

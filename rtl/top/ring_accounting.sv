@@ -9,7 +9,7 @@ module ring_accounting (
     input  logic [9:0] reserve_lines,
 
     input  logic       finish,
-    input  logic [5:0] finish_slot,
+    input  logic [1:0] finish_slot,
 
     output logic [9:0] free_lines,
     output logic [8:0] ring_head,
@@ -64,7 +64,7 @@ module ring_accounting (
             finished <= '0;
         end else begin
             for (int index = 0; index < RESERVATIONS; index++) begin
-                if (finish && (finish_slot[1:0] == 2'(index))) begin
+                if (finish && (finish_slot == 2'(index))) begin
                     finished[index] <= 1'b1;
                 end else if (release_head && (release_slot[1:0] == 2'(index))) begin
                     finished[index] <= 1'b0;
@@ -107,6 +107,6 @@ module ring_accounting (
     reserve_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         $past(rst_n, 8) === 1'b1 && (reserve) |-> has_slot && (reserve_lines != 10'd0) && (reserve_lines <= free_lines));
     finish_of_held_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        $past(rst_n, 8) === 1'b1 && (finish) |-> ((finish_slot - release_slot) < 6'(held)) && !finished[finish_slot[1:0]]);
+        $past(rst_n, 8) === 1'b1 && (finish) |-> (2'(finish_slot - release_slot[1:0]) < held) && !finished[finish_slot]);
 
 endmodule

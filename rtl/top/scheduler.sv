@@ -23,7 +23,7 @@ module scheduler #(
     input  logic                      finish_valid,
     output logic                      finish_ready,
     input  logic [2:0]                finish_decoder,
-    input  logic [5:0]                finish_slot,
+    input  logic [1:0]                finish_slot,
     input  logic [2:0]                finish_quant_luma,
     input  logic [2:0]                finish_quant_chroma,
 
@@ -106,7 +106,7 @@ module scheduler #(
 
     logic       finish_q_valid;
     logic [2:0] finish_q_decoder;
-    logic [5:0] finish_q_slot;
+    logic [1:0] finish_q_slot;
     logic [2:0] finish_q_luma;
     logic [2:0] finish_q_chroma;
 

@@ -20,7 +20,7 @@ module tensor_writer
     output logic                          finish_valid,
     input  logic                          finish_ready,
     output logic [2:0]                    finish_decoder,
-    output logic [5:0]                    finish_slot,
+    output logic [1:0]                    finish_slot,
     output logic [2:0]                    finish_quant_luma,
     output logic [2:0]                    finish_quant_chroma,
 
@@ -108,7 +108,7 @@ module tensor_writer
 
     logic [N-1:0]   completion_request;
     logic [N-1:0]   completion_asked;
-    logic [36:0]    completion_record [N];
+    logic [32:0]    completion_record [N];
     logic [N-1:0]   completion_pop;
 
     logic           notice_held;
@@ -140,12 +140,12 @@ module tensor_writer
     logic           pick_clk;
     logic           gather_clk;
     logic           mid_clk;
-    logic [36:0]    record_mid [2];
-    logic [36:0]    record_in [N];
-    logic [36:0]    record_out [N];
-    logic [36:0]    west_record;
-    logic [36:0]    gathered_record;
-    logic [36:0]    link_record;
+    logic [32:0]    record_mid [2];
+    logic [32:0]    record_in [N];
+    logic [32:0]    record_out [N];
+    logic [32:0]    west_record;
+    logic [32:0]    gathered_record;
+    logic [32:0]    link_record;
     logic           finish_load;
     logic           cpl_clk;
     logic           finish_clk;
@@ -184,7 +184,7 @@ module tensor_writer
 
         // The completion record joins a chain of its own in the same runs
         assign record_out[POSITION] = record_in[POSITION]
-            | (completion_record[link] & {37{completion_pick[link]}});
+            | (completion_record[link] & {33{completion_pick[link]}});
     end
 
     // Start each run of the chain
@@ -539,7 +539,7 @@ module tensor_writer
     );
 
     always_ff @(posedge finish_clk) begin
-        {finish_quant_chroma, finish_quant_luma, finish_slot} <= link_record[36:25];
+        {finish_quant_chroma, finish_quant_luma, finish_slot} <= link_record[32:25];
         finish_decoder <= merged_decoder;
     end
 

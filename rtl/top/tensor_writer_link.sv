@@ -29,7 +29,7 @@ module tensor_writer_link
 
     // Completions toward the completion port
     output logic         completion_request,
-    output logic [36:0]  completion_record,
+    output logic [32:0]  completion_record,
     input  logic         completion_pop
 );
 
@@ -63,7 +63,7 @@ module tensor_writer_link
     logic [1:0]  completion_write_ptr;
     logic [1:0]  completion_read_ptr;
     logic [3:0]  completion_count;
-    logic [36:0] completion_store [COMPLETION_DEPTH];
+    logic [32:0] completion_store [COMPLETION_DEPTH];
     logic [2:0]  lines_ahead [COMPLETION_DEPTH];
 
     // Acceptances, completion pops and freed slots from the output side
@@ -179,7 +179,7 @@ module tensor_writer_link
     for (genvar entry = 0; entry < COMPLETION_DEPTH; entry++) begin : g_completion
         logic        entry_clk;
         logic        entry_write;
-        logic [36:0] record;
+        logic [32:0] record;
         logic [2:0]  ahead;
 
         assign entry_write = completion_write && (completion_write_ptr == 2'(entry));
@@ -191,8 +191,9 @@ module tensor_writer_link
             .gated_clk   (entry_clk)
         );
 
+        // Keep the slot's low two bits alone, which select its ring entry at the scheduler
         always_ff @(posedge entry_clk) begin
-            record <= beat_data[36:0];
+            record <= {beat_data[36:31], beat_data[26:0]};
         end
 
         // Count down the lines that must leave before this completion
