@@ -3,7 +3,8 @@
 .PHONY: own-checks own-checks-part check-scripts switch-check \
 	scan-shift-part utilization-part vt-share-part hold-share-part \
 	scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
-	hold-share-final-part hold-share-top clock-arrivals flat-timing
+	hold-share-final-part hold-share-top clock-arrivals flat-timing \
+	unloaded-outputs unloaded-part unloaded-top unloaded-final-part unloaded-final-top
 
 CHECKS_DIR := $(BUILD_DIR)/checks
 FLAT_DIR := $(CHECKS_DIR)/flat
@@ -35,6 +36,33 @@ hold_share = python3 scripts/hold_share.py --prefix $(HOLD_BUFFER_PREFIX)
 part_lefs = --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)
 top_lefs = --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) $(PART_BUILD)/$(PART).lef
 
+# Cell outputs without a load
+# A full adder in the top column of a sum is used for its sum alone, because
+# the kit has no three-input XOR and two XOR2 cells take more area. The context
+# RAM's bits 255 to 201 and the zero fields of the first-level lookup entries
+# (bits 15 to 0, 29 and 28 of each) are never read.
+UNLOADED_PINS := 'FAx1_*/CON'
+UNLOADED_PART_BITS := u_engine.u_context_memory.u_macro/rd_out=255:201 \
+	u_engine.u_first_level.u_macro/rd_out=15:0,29:28,47:32,61:60,79:64,93:92,111:96,125:124
+unloaded_outputs = python3 scripts/unloaded_outputs.py --lef $(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) \
+	--allow-pins $(UNLOADED_PINS)
+
+unloaded-outputs: unloaded-part unloaded-top
+
+unloaded-part: $(PART_BUILD)/synth/$(PART).v
+	$(call run_check,unloaded_part,$(unloaded_outputs) --netlist $< --top $(PART) --allow-bits $(UNLOADED_PART_BITS))
+
+unloaded-top: $(TOP_BUILD)/synth/$(TOP).v $(PART_BUILD)/synth/$(PART).v
+	$(call run_check,unloaded_top,$(unloaded_outputs) --netlist $^ --top $(TOP) --boundary $(PART))
+
+unloaded-final-part:
+	$(call run_check,unloaded_final_part,$(unloaded_outputs) --netlist $(PART_FINAL_NETLIST) --top $(PART) \
+		--allow-bits $(UNLOADED_PART_BITS))
+
+unloaded-final-top:
+	$(call run_check,unloaded_final_top,$(unloaded_outputs) --netlist $(TOP_FINAL_NETLIST) $(PART_FINAL_NETLIST) \
+		--top $(TOP) --boundary $(PART))
+
 # Checks that run on the placed partition
 own-checks-part: scan-shift-part utilization-part vt-share-part hold-share-part
 
@@ -54,7 +82,7 @@ hold-share-part: $(PART_BUILD)/$(PART).def
 # Checks of the final layouts of both levels
 # Their inputs come from the sign-off runs, so a missing one fails in the script rather than starting a build.
 own-checks: xcheck switch-check scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
-	hold-share-final-part hold-share-top clock-arrivals flat-timing
+	hold-share-final-part hold-share-top clock-arrivals flat-timing unloaded-final-part unloaded-final-top
 
 # Four-state reset check of the RTL, and its failure when reset is released too early
 xcheck:

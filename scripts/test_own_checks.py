@@ -20,6 +20,9 @@ def case_list(options):
     hold = [python, "scripts/hold_share.py", "--lef", f"{CASES}/hold_share/cells.lef", "--prefix", "hold"]
     arrivals = [python, "scripts/clock_arrivals.py", "--handoff", os.path.join(options.out, "handoff_case.tsv"), "--report"]
     good_ff = f"FF={CASES}/clock_arrivals/good_FF.txt"
+    unloaded_cases = f"{CASES}/unloaded_outputs"
+    unloaded = [python, "scripts/unloaded_outputs.py", "--lef", f"{unloaded_cases}/cells.lef", "--top", "unloaded_top"]
+    unloaded_allowed = ["--allow-pins", "FAx1_*/CON", "--allow-bits", "u_ram/rd_out=1"]
 
     def arrivals_case(name):
         return arrivals + [f"SS={CASES}/clock_arrivals/{name}_SS.txt", good_ff]
@@ -106,6 +109,20 @@ def case_list(options):
         ("flat_timing report cut short", timing_case(func_SS="cut_short"), "FAIL", "no closing line", None),
         ("flat_timing run left out", timing_case(shift_FF=None), "FAIL", "no report of the runs shift FF", None),
         ("flat_timing missing report", timing_case(func_SS="absent"), "FAIL", "is missing", None),
+        ("unloaded_outputs carry and RAM bit allowed",
+         unloaded + ["--netlist", f"{unloaded_cases}/good.v", *unloaded_allowed], "PASS", "2 of them allowed", None),
+        ("unloaded_outputs nothing allowed", unloaded + ["--netlist", f"{unloaded_cases}/good.v"],
+         "FAIL", "u_sum/CON (FAx1_ASAP7_75t_L) drives nothing", None),
+        ("unloaded_outputs port of a held module unread",
+         unloaded + ["--netlist", f"{unloaded_cases}/unread_port.v", *unloaded_allowed],
+         "FAIL", "u_unit/u_second/Y (INVx1_ASAP7_75t_L) drives nothing", None),
+        ("unloaded_outputs pin left open", unloaded + ["--netlist", f"{unloaded_cases}/open_pin.v", *unloaded_allowed],
+         "FAIL", "u_spare/Y (INVx1_ASAP7_75t_L) drives nothing", None),
+        ("unloaded_outputs allowed bit with a load",
+         unloaded + ["--netlist", f"{unloaded_cases}/good.v", "--allow-bits", "u_ram/rd_out=1:0"],
+         "FAIL", "u_ram/rd_out[0] is allowed but has a load", None),
+        ("unloaded_outputs missing netlist", unloaded + ["--netlist", f"{unloaded_cases}/absent.v"],
+         "FAIL", "is missing", None),
         ("flat clock arrival run without parasitics", flat_case("clock_arrivals.tcl", "clock_arrivals_case.txt"),
          "FAIL", "missing input", None),
         ("flat timing run without parasitics", flat_case("flat_timing.tcl", "flat_case.rpt"),

@@ -95,7 +95,7 @@ write its reports through a symbolic link.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition flow through global placement with its checks, equivalence, the early sign-off checks, the floorplan checks and the context switch check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the partition flow through global placement with its checks, equivalence, the early sign-off checks, the floorplan checks, the context switch check and the check for cell outputs without a load |
 | `make synth-part synth-top` | synthesis of both levels |
 | `make place-part place-top` | layout of both levels through global placement and scan stitching |
 | `make route-part views-part` | the partition's clock tree, routing, GDS, LEF, timing views and hand-off constraints |
@@ -105,6 +105,7 @@ write its reports through a symbolic link.
 | `make own-checks` | the project's own checks on both levels' final layouts, the flat timing and the clock arrival report included |
 | `make signoff` | every level from the sources to GDS, both sign-off runs and the own checks |
 | `make own-checks-part` | the project's own checks on the placed partition |
+| `make unloaded-outputs` | lists every cell and macro output without a load in both levels' synthesized netlists, and fails on any that is not allowed with its reason in scripts/checks.mk |
 | `make check-scripts` | each own check on its bad inputs |
 | `make switch-check` | the run `switch` through its own top, which measures every context switch |
 | `make handoff` | the hand-off views of both levels in build/handoff, each read back by the tool that takes it |
