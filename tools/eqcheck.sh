@@ -1,7 +1,7 @@
 #!/bin/bash
 # Equivalence of a level's last flow netlist with its RTL
 #
-# Usage: tools/eqcheck.sh TOP DATABASE STAGES_DIR FILE_LIST
+# Usage: tools/eqcheck.sh TOP DATABASE|NETLIST STAGES_DIR FILE_LIST [BLACK_BOX...]
 # Runs in the real build folder, since the checker refuses paths through links
 # and inputs in its own working folder.
 set -euo pipefail
@@ -10,6 +10,7 @@ top=$1
 database=$2
 stages=$3
 file_list=$4
+black_boxes=("${@:5}")
 cpus=${CPUS:-4-7}
 threads=${THREADS:-4}
 work=$(realpath build)/$top/eqcheck
@@ -20,10 +21,19 @@ mkdir -p "$work/net" "$work/ref"
 cp -r "$stages" "$work/stages"
 
 # Write the netlist copy without taps and scan outputs
-echo "eqcheck: netlist from $database"
-EQCHECK_DB=$database EQCHECK_NETLIST=$work/net/$top.v \
-    taskset -c "$cpus" laypnr -exit -no_splash tools/eqcheck_netlist.tcl >"$work/netlist.log" 2>&1 \
-    || { tail -20 "$work/netlist.log"; exit 1; }
+# A synthesized netlist has no chains yet, so it keeps its scan outputs, which
+# the RTL drives as well.
+remove_ports=()
+if [[ $database == *.v ]]; then
+    echo "eqcheck: netlist $database"
+    cp "$database" "$work/net/$top.v"
+else
+    echo "eqcheck: netlist from $database"
+    EQCHECK_DB=$database EQCHECK_NETLIST=$work/net/$top.v \
+        taskset -c "$cpus" laypnr -exit -no_splash tools/eqcheck_netlist.tcl >"$work/netlist.log" 2>&1 \
+        || { tail -20 "$work/netlist.log"; exit 1; }
+    remove_ports=(--remove-port scan_out)
+fi
 
 # Write the reference from the RTL, without scan outputs
 libraries=$(tclsh <<'TCL'
@@ -37,7 +47,11 @@ while read -r library; do
 done <<<"$libraries"
 echo "eqcheck: reference of $top"
 mapfile -t sources <"$file_list"
-gatesyn ref --top "$top" "${library_flags[@]}" --remove-port scan_out \
+box_flags=()
+for module in "${black_boxes[@]}"; do
+    box_flags+=(--blackbox "$module")
+done
+taskset -c "$cpus" gatesyn ref --top "$top" "${library_flags[@]}" "${remove_ports[@]}" "${box_flags[@]}" \
     --findings "$work/ref/findings.txt" -o "$work/ref/$top.v" "${sources[@]}" >"$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
 

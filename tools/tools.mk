@@ -123,6 +123,11 @@ $(PART_BUILD)/$(PART).lef $(PART_BUILD)/$(PART)_func.sdc $(PART_BUILD)/$(PART)_s
 equiv-part: $(PART_BUILD)/6_stitch.odb
 	tools/eqcheck.sh $(PART) $(PART_BUILD)/6_stitch.odb $(PART_BUILD)/synth/stages $(PART_BUILD)/synth/files.txt
 
+# Equivalence of the top's synthesized netlist with its RTL, the partitions as black boxes
+.PHONY: equiv-top-synth
+equiv-top-synth: $(TOP_BUILD)/synth/$(TOP).v
+	tools/eqcheck.sh $(TOP) $< $(TOP_BUILD)/synth/stages $(TOP_BUILD)/synth/files.txt $(PART)
+
 # Scan shift simulation of a netlist, in four states and without timing; the script fills in the fields
 SCAN_SIM := $(PIN) poppy sim --threads $(THREADS) -nospecify --timescale 1ns/1ps -f {files} --top {top} {plusargs}
 export SCAN_SIM
