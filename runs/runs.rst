@@ -417,3 +417,14 @@ macros included.
      - DRC and LVS pass
      - 239,314 and 18,580 (dies)
      - 85.2% of the L, 54.6%
+   * - synth-unloaded-outputs
+     - 2026-12-24
+     - feeder_top
+     - synthesis, completion records of 33 bits in the link gather units; 17 outputs without a load, all full adder carries
+     - met by estimate (+40)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 8,412
+     - n/a

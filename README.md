@@ -25,8 +25,11 @@ gave SIGNOFF PASS for `decode_part` and `feeder_top`, and every own check
 passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
 built every hand-off view and read each one back. The figures below come
 from that run unless another run is named (records in runs/). Later commits
-add the clock arrival runs of mode `shift` and change documents and records;
-no layout script changed after `7d4df9e`.
+add the clock arrival runs of mode `shift` and change documents and records,
+and no layout script changed after `7d4df9e`. The top's RTL changed after the
+release: its link gather units keep only the low two bits of the context
+slot in their completion records (run synth-unloaded-outputs). The top has
+not been laid out and signed off with that change yet.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
@@ -74,8 +77,11 @@ Open: nothing stands in a pending list. These are known weaknesses:
   `switch`.
 - The reference model and the RTL differ on a broken `tkeep` and on data
   packets over 64 bytes, which no test sends.
-- 32 `OAI221xp5` gates in the link units drive nothing, and the top's
-  netlist has 48 outputs without a load.
+- Outputs without a load remain where a full adder forms the top bit of a
+  sum (17 in the top's synthesized netlist, 1 in the partition's) and where
+  the partition never reads macro bits (127). `make unloaded-outputs` allows
+  exactly these, with their reasons in scripts/checks.mk (run
+  synth-unloaded-outputs).
 - The top's drop check passes with the bumps modelled as 16 um pads on two
   straps of their rail. With one point a bump it read 3.17% on VDD and 4.18%
   on VSS (run route-top-fences), so a package whose bumps land on one strap
