@@ -27,7 +27,7 @@ SEGMENT_BYTES_MAX = 8192
 FULL_KEEP = 0xFFFF
 QUANT_SLOTS = 8
 QUANT_BEATS = 4
-DATA_BYTES_MAX = 64
+LINE_BYTES = 16
 ADDRESS_MASK = 0xFFFFF
 
 
@@ -42,9 +42,6 @@ class Beat:
     last: int
     keep: int
     data: int
-
-    def lanes(self):
-        return [(self.data >> (8 * lane)) & 0xFF for lane in range(16) if self.keep >> lane & 1]
 
     def header(self):
         return [(self.data >> (8 * lane)) & 0xFF for lane in range(16)]
@@ -108,9 +105,11 @@ class Packet:
         return self.beats[1:]
 
     def payload_bytes(self):
-        result = []
-        for beat in self.payload:
-            result.extend(beat.lanes())
+        # Take the last beat's keep bits as a count from lane 0, and every other beat whole
+        result = bytearray()
+        for index, beat in enumerate(self.payload):
+            count = bin(beat.keep).count("1") if index == len(self.payload) - 1 else LINE_BYTES
+            result.extend(beat.data.to_bytes(LINE_BYTES, "little")[:count])
         return bytes(result)
 
 
@@ -462,8 +461,6 @@ class FeederModel:
         tag = header[1] & 0x1F
         last = header[2] & 1
         payload = packet.payload_bytes()
-        if len(packet.payload) > 4 or len(payload) > DATA_BYTES_MAX:
-            raise ModelError("a data packet of more than 64 bytes is unspecified")
         state = self.tags.get(tag)
 
         if state is None:
@@ -477,6 +474,8 @@ class FeederModel:
         # Keep bytes up to the descriptor's length
         room = state.length - len(state.data)
         state.data.extend(payload[:max(room, 0)])
+        if not last and len(payload) % LINE_BYTES and room > 0:
+            raise ModelError("a data packet of segment %d ends inside a line before its last packet" % state.number)
         if last:
             state.closed = True
             del self.tags[tag]

@@ -9,6 +9,7 @@ from .feeder import (Beat, ExpectIdle, Reset, Wait, FULL_KEEP, KIND_DATA, KIND_D
 
 QUEUE_DEPTH = 24
 TAGS = 32
+DATA_BYTES_MAX = 64
 
 
 # Beats and packets
@@ -132,6 +133,7 @@ class SegmentPlan:
     encoded: object = None
     cursor: int = 0
     pieces: list = None
+    edits: dict = None
 
     def __post_init__(self):
         if self.length is None:
@@ -144,7 +146,7 @@ class SegmentPlan:
     def chunks(self):
         """Payloads of the data packets, each but the last in whole lines."""
         if self.pieces is None:
-            if self.chunk % 16 or not 16 <= self.chunk <= 64:
+            if self.chunk % 16 or not 16 <= self.chunk <= DATA_BYTES_MAX:
                 raise ValueError("packet size must be 16, 32, 48 or 64 bytes")
             stops = sorted(set(self.breaks) | set(range(self.chunk, len(self.data), self.chunk)))
             pieces = []
@@ -157,7 +159,7 @@ class SegmentPlan:
             if self.empty_last and pieces[-1]:
                 pieces.append(b"")
             for piece in pieces[:-1]:
-                if len(piece) % 16 or not piece or len(piece) > 64:
+                if len(piece) % 16 or not piece or len(piece) > DATA_BYTES_MAX:
                     raise ValueError("segment %d has a bad packet split" % self.number)
             self.pieces = pieces
         return self.pieces
@@ -232,9 +234,15 @@ class Upstream:
             self.open.append(plan)
         pieces = plan.chunks()
         piece = pieces[plan.cursor]
+        beats = data_packet(plan.tag, piece, plan.cursor == len(pieces) - 1)
+
+        # Apply the plan's own change to this packet's beats, if any
+        edit = (plan.edits or {}).get(plan.cursor)
+        if edit:
+            edit(beats)
         plan.cursor += 1
         last = plan.cursor == len(pieces)
-        self.stream.add(data_packet(plan.tag, piece, last))
+        self.stream.add(beats)
         if last:
             self.open.remove(plan)
             del self.live[plan.tag]
@@ -336,7 +344,7 @@ def check_upstream(events, decoders=8):
                     found["data_keep"] += 1
                 if final and (keep == 0 or keep & (keep + 1)):
                     found["data_keep"] += 1
-            if len(payload) > 4 or size > 64:
+            if len(payload) > 4 or size > DATA_BYTES_MAX:
                 found["data_size"] += 1
             if not last and (size % 16 or size == 0):
                 found["data_split"] += 1

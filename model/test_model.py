@@ -8,9 +8,9 @@ from pathlib import Path
 
 from . import cases, selftest
 from .__main__ import main
-from .feeder import NO_SEGMENT, OK, REJECTED, FeederModel, bf16, parse_ingress
+from .feeder import NO_SEGMENT, OK, REJECTED, FeederModel, ModelError, bf16, parse_ingress
 from .huffman import ANNEX_K_TABLES, compile_image
-from .jpeg import ZIGZAG
+from .jpeg import ZIGZAG, block_coefficients
 from .packets import Upstream, check_upstream, quant_packet
 
 
@@ -124,6 +124,46 @@ class ModelRuleTest(unittest.TestCase):
         upstream.send([plan])
         statuses = [completion.status for completion in self.run_model(upstream).completions]
         self.assertEqual(statuses, [NO_SEGMENT, REJECTED])
+
+    def sent_whole(self, plan, pieces=None, edits=None):
+        upstream = self.loaded()
+        plan.pieces = pieces
+        plan.edits = edits
+        upstream.send([plan])
+        outcome = self.run_model(upstream)
+        return outcome.completions[-1], outcome.decoded[plan.number].blocks
+
+    def test_last_data_beat_counts_keep_bits_from_lane_0(self):
+        plan = small_plans(1)[0]
+        count = len(plan.data) % 16 or 16
+
+        def mark_top_lanes(beats):
+            beats[-1].keep = ((1 << count) - 1) << (16 - count)
+            beats[-1].data |= ((1 << 8 * (16 - count)) - 1) << 8 * count
+
+        completion, blocks = self.sent_whole(plan, edits={len(plan.chunks()) - 1: mark_top_lanes})
+        self.assertEqual((completion.status, blocks), (OK, block_coefficients(plan.blocks)))
+
+    def test_middle_data_beat_taken_whole(self):
+        plan = small_plans(1)[0]
+
+        def clear_second_keep(beats):
+            beats[2].keep = 0x0000
+
+        completion, blocks = self.sent_whole(plan, pieces=[plan.data[:64], plan.data[64:]],
+                                             edits={0: clear_second_keep})
+        self.assertEqual((completion.status, blocks), (OK, block_coefficients(plan.blocks)))
+
+    def test_data_packet_over_64_bytes(self):
+        plan = small_plans(1)[0]
+        self.assertGreater(len(plan.data), 80)
+        completion, blocks = self.sent_whole(plan, pieces=[plan.data[:80], plan.data[80:]])
+        self.assertEqual((completion.status, blocks), (OK, block_coefficients(plan.blocks)))
+
+    def test_packet_ending_inside_a_line_is_unspecified(self):
+        plan = small_plans(1)[0]
+        with self.assertRaisesRegex(ModelError, "inside a line"):
+            self.sent_whole(plan, pieces=[plan.data[:24], plan.data[24:]])
 
     def test_descriptor_payload_dropped(self):
         upstream = self.loaded()
