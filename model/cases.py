@@ -6,7 +6,7 @@ from collections import Counter, deque
 from dataclasses import dataclass
 from pathlib import Path
 
-from .feeder import (ABORTED, BAD_CODE, BAD_MARKER, OK, REJECTED, SHORT, STATUS_NAMES,
+from .feeder import (ABORTED, BAD_CODE, BAD_MARKER, OK, REJECTED, SHORT, STATUS_NAMES, Beat,
                      FeederModel, parse_ingress)
 from .huffman import ANNEX_K_TABLES, ImageLookup, build_table, compile_image
 from .jpeg import (EOB, LUMA, MCU_COMPONENTS, TABLES_OF, ZRL, ZIGZAG, Block, SegmentEncoder, block_coefficients,
@@ -700,12 +700,66 @@ def errors(case):
     case.violations["descriptor_payload"] += 1
     upstream.send()
 
+    upstream.comment("data beats with a broken keep, data packets of more than 64 bytes")
+    # End the segment inside a word of its last line, so that the lanes past its data are taken as well
+    blocks = case.blocks(MEDIUM, 3)
+    while len(encode_segment(tables, blocks).data) % 16 not in (2, 3, 5, 6, 7):
+        blocks = case.blocks(MEDIUM, 3)
+    scattered = case.plan(tables, blocks)
+    scattered.edits = {0: break_middle_keeps, len(scattered.chunks()) - 1: move_last_keep}
+    case.violations["data_keep"] += 3
+
+    long = case.plan(tables, case.blocks(MEDIUM, 6))
+    long.pieces = [long.data[:80], long.data[80:208], long.data[208:224], long.data[224:]]
+    assert len(long.pieces[-1]) > 64 and len(long.pieces[-1]) % 16
+    long.edits = {1: break_inner_keep}
+    case.violations["data_size"] += 3
+    case.violations["data_keep"] += 1
+
+    bare = case.plan(tables, case.blocks(MEDIUM, 2), chunk=32)
+    bare.data = pad_to_line(bare.data)
+    bare.length = len(bare.data)
+    bare.edits = {len(bare.chunks()) - 1: add_empty_beat}
+    case.violations["data_keep"] += 1
+    upstream.send([scattered, long, bare])
+
+    upstream.comment("data packet of 96 bytes of an undescribed tag")
+    upstream.beats(data_packet(upstream.free_tag(), bytes(range(96)), last=True))
+    case.violations["undescribed_data"] += 1
+    case.violations["data_size"] += 1
+
     upstream.comment("closing segment")
     final = case.plan(tables, case.blocks(MEDIUM, 2))
     upstream.send([final])
 
     case.keep(early, wrap, past, extra, empty, hollow, too_long, no_mcus, no_bytes, refused, again, bad_code,
-              bad_marker, short, live, reloaded, half, active, holders, queued, unopened, final)
+              bad_marker, short, live, reloaded, half, active, holders, queued, unopened, scattered, long, bare,
+              final)
+
+
+def break_middle_keeps(beats):
+    """Clear keep bits on two payload beats that are not the packet's last."""
+    beats[2].keep = 0x0000
+    beats[3].keep = 0x00FF
+
+
+def break_inner_keep(beats):
+    """Keep alternate groups of four lanes on the fifth payload beat of a long packet."""
+    beats[5].keep = 0xF0F0
+
+
+def move_last_keep(beats):
+    """Mark the last beat's count of lanes at the top, and fill the lanes past its bytes with 0xFF."""
+    beat = beats[-1]
+    count = bin(beat.keep).count("1")
+    beat.keep = ((1 << count) - 1) << (16 - count)
+    beat.data |= ((1 << 8 * (16 - count)) - 1) << 8 * count
+
+
+def add_empty_beat(beats):
+    """End the packet with a beat that keeps no lane, its data all 0xFF."""
+    beats[-1].last = 0
+    beats.append(Beat(1, 0x0000, (1 << 128) - 1))
 
 
 def queue_full(case):
