@@ -136,6 +136,13 @@ at the end of each packet, so a packet that ends inside a line leaves that
 line to be filled again by the next packet's select. A data packet that is
 empty and not the segment's last sends nothing.
 
+The last beat of a data packet carries as many bytes as the ingress stage
+counted set ``tkeep`` bits, taken from lane 0 on whichever lanes the bits
+mark, and its data bundle holds the words that those bytes reach. The parser
+counts no payload beats, so a data packet of more than 64 bytes goes through
+like a shorter one and only keeps its link busy for longer. The run
+``errors`` sends both cases.
+
 A Huffman image waits until every decoder's reservations have been released,
 which happens only after every dispatched segment has finished. A quantization
 table waits until the count of its slot is zero. A table packet that ends

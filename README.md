@@ -25,8 +25,10 @@ gave SIGNOFF PASS for `decode_part` and `feeder_top`, and every own check
 passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
 built every hand-off view and read each one back. The figures below come
 from that run unless another run is named (records in runs/). Later commits
-add the clock arrival runs of mode `shift` and change documents and records;
-no layout script changed after `7d4df9e`.
+add the clock arrival runs of mode `shift`, make the reference model take
+`tkeep` and data packets over 64 bytes as the interface gives, extend the
+`errors` case with both, and change documents and records; no layout script
+changed after `7d4df9e`.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
@@ -72,8 +74,6 @@ Open: nothing stands in a pending list. These are known weaknesses:
   code where it should wait for data) a better run is still to be written.
   Two hand-made mutants of the fetch unit's second window survive the run
   `switch`.
-- The reference model and the RTL differ on a broken `tkeep` and on data
-  packets over 64 bytes, which no test sends.
 - 32 `OAI221xp5` gates in the link units drive nothing, and the top's
   netlist has 48 outputs without a load.
 - The top's drop check passes with the bumps modelled as 16 um pads on two
