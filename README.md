@@ -25,11 +25,12 @@ gave SIGNOFF PASS for `decode_part` and `feeder_top`, and every own check
 passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
 built every hand-off view and read each one back. The figures below come
 from that run unless another run is named (records in runs/). Later commits
-add the clock arrival runs of mode `shift` and change documents and records,
-and no layout script changed after `7d4df9e`. The top's RTL changed after the
-release: its link gather units keep only the low two bits of the context
-slot in their completion records (run synth-unloaded-outputs). The top has
-not been laid out and signed off with that change yet.
+add the clock arrival runs of mode `shift`, make the reference model take
+`tkeep` and data packets over 64 bytes as the interface gives, and extend
+the `errors` case with both. The top's RTL changed after the release: its
+link gather units keep only the low two bits of the context slot in their
+completion records (run synth-unloaded-outputs). The top has not been laid
+out and signed off with that change yet.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
@@ -75,8 +76,6 @@ Open: nothing stands in a pending list. These are known weaknesses:
   code where it should wait for data) a better run is still to be written.
   Two hand-made mutants of the fetch unit's second window survive the run
   `switch`.
-- The reference model and the RTL differ on a broken `tkeep` and on data
-  packets over 64 bytes, which no test sends.
 - Outputs without a load remain where a full adder forms the top bit of a
   sum (17 in the top's synthesized netlist, 1 in the partition's) and where
   the partition never reads macro bits (127). `make unloaded-outputs` allows
