@@ -1426,6 +1426,12 @@ def backpressure(case):
     for index in range(32):
         profile = SPARSE if index % 4 == 3 else MEDIUM
         groups.append(case.blocks(profile, rng.randint(4, 6)))
+
+        # End every block with a coefficient at zigzag position 63, so that one waits in symbol post
+        # while the loop moves on to a block of the other component
+        if index % 4 == 1:
+            for block in groups[-1]:
+                block.ac[62] = random_value(rng, rng.randint(1, 4))
     tables = tables_for([b for group in groups for b in group], max_length=8)
     quant = {0: random_quant(rng), 1: random_quant(rng), 7: random_quant(rng, 1, 16)}
     load_tables(case.upstream, compile_image(tables), quant)
