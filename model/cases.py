@@ -527,13 +527,18 @@ def sparse(case):
     # numbers wrap. The blocks are drawn from the ones above, whose symbols the
     # tables hold.
     case.expect_idle()
-    case.upstream.comment("checks: 64 one-MCU segments a decoder, so that every context slot is reused")
+    # Pad each one to the switch threshold, so that a slot whose line count survives its release
+    # looks ready again at once.
+    case.upstream.comment("checks: 64 one-MCU segments of 8 lines a decoder, so that every context slot is reused")
     pool = {component: [block for group in blocks for block in group if block.component == component]
             for component in set(MCU_COMPONENTS)}
     small = []
     for _ in range(64 * case.decoders):
         group = [case.rng.choice(pool[component]) for component in MCU_COMPONENTS]
-        small.append(case.plan(tables, group))
+        plan = case.plan(tables, group)
+        plan.data = pad_to_line(plan.data, 16 * THRESHOLD_LINES)
+        plan.length = len(plan.data)
+        small.append(plan)
     case.keep(small)
     case.upstream.send(small, ahead=8)
 
