@@ -919,6 +919,10 @@ def out_of_order(case):
     case.keep(fillers, long_plans, short_plans)
     context_switches(case, tables)
 
+    # A segment saved at a 0xFF on byte 15 of a line resumes with its second window across the line end
+    case.expect_idle()
+    straddle_pairs(case, tables, 12)
+
 
 def dry_line(encoded):
     """Find a whole number of lines whose data ends inside the first code of an MCU after the first."""
@@ -1277,7 +1281,7 @@ def straddle_segment(case, tables, mcus, gap, marker=False):
     return blocks, encoded, cuts
 
 
-def straddle_pairs(case, tables):
+def straddle_pairs(case, tables, mcus=24):
     """Two straddle segments on each of half the decoders, given lines in turn.
 
     Each segment is sent up to one line past a line that ends with a 0xFF, so it waits at the start of
@@ -1298,10 +1302,10 @@ def straddle_pairs(case, tables):
     segments = []
     for index in range(2 * paired):
         marker = index < paired and index % 2 == 0
-        blocks, encoded, cuts = straddle_segment(case, tables, 24, 8, marker)
+        blocks, encoded, cuts = straddle_segment(case, tables, mcus, 8, marker)
         plan = case.plan(tables, blocks, encoded=encoded)
         if marker:
-            plan.mcus = 24
+            plan.mcus = mcus
             case.expect[plan.number] = (BAD_MARKER, len(blocks))
         split_lines(case, plan, (1, 4), [cut + 1 for cut in cuts])
         if marker:
