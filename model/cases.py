@@ -539,6 +539,11 @@ def sparse(case):
         plan.data = pad_to_line(plan.data, 16 * THRESHOLD_LINES)
         plan.length = len(plan.data)
         small.append(plan)
+    # Close with one segment of a single line on each decoder, whose second window reaches the
+    # last line of a closed segment
+    for _ in range(case.decoders):
+        group = [case.rng.choice(pool[component]) for component in MCU_COMPONENTS]
+        small.append(case.plan(tables, group))
     case.keep(small)
     case.upstream.send(small, ahead=8)
 
