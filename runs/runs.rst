@@ -417,3 +417,14 @@ macros included.
      - DRC and LVS pass
      - 239,314 and 18,580 (dies)
      - 85.2% of the L, 54.6%
+   * - mutant-tests
+     - 2026-12-24
+     - both
+     - RTL mutants, bench and coverage (so-mut-part, so-mut-top, so-cov-part, so-cov-top), with their runs before the case changes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

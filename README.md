@@ -25,8 +25,9 @@ gave SIGNOFF PASS for `decode_part` and `feeder_top`, and every own check
 passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
 built every hand-off view and read each one back. The figures below come
 from that run unless another run is named (records in runs/). Later commits
-add the clock arrival runs of mode `shift` and change documents and records;
-no layout script changed after `7d4df9e`.
+add the clock arrival runs of mode `shift`, extend four test cases so that
+more sign-off mutants are caught (run mutant-tests), and change documents and
+records; no RTL or layout script changed after `7d4df9e`.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
@@ -52,8 +53,8 @@ to 90 ps and cleared the route, the slews and the clock slew.
 | SLVT share | at most 28% of cells | 4.7% of both levels' final cells | own check vt_share |
 | static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 2.00% VDD, 2.11% VSS, with the bumps modelled as 16 um pads | sign-off ir check |
 | slew, load, DRC, LVS | none over, clean | none over; DRC and LVS pass at both levels | sign-off electrical, drc and lvs checks |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 93% and 80% | sign-off mutants |
-| coverage | 90% of lines and branches | partition 100% and 99.7%, top 100% and 99.9% | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 93% and 90% | sign-off mutants, runs so-mut-part and so-mut-top |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off coverage, runs so-cov-part and so-cov-top |
 | scan | 8 chains a partition, 8 at the top | 72 chains, each shifted through the final netlists | own check scan_shift |
 
 ## Closed and open
@@ -67,11 +68,13 @@ of both levels (`make handoff`, described in doc/integration.rst).
 
 Open: nothing stands in a pending list. These are known weaknesses:
 
-- Six sign-off mutants survive at each level, each listed with its reason in
-  doc/verification.rst. For the top's mutant 94 (decoder 5 reports a bad
-  code where it should wait for data) a better run is still to be written.
-  Two hand-made mutants of the fetch unit's second window survive the run
-  `switch`.
+- Four sign-off mutants survive at each level, each listed with its reason in
+  doc/verification.rst. Of the partition's four, one is proved equivalent
+  where the partition stands in the top, and one is caught by the run
+  `switch`, which sign-off does not run. The other two and the top's four
+  change only timing, the choice of decoder, or state that is rewritten with
+  its own value or not yet read, and their reasons rest on reading. Two hand-made mutants of the fetch unit's second window
+  survive the run `switch`.
 - The reference model and the RTL differ on a broken `tkeep` and on data
   packets over 64 bytes, which no test sends.
 - 32 `OAI221xp5` gates in the link units drive nothing, and the top's
