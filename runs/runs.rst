@@ -428,3 +428,14 @@ macros included.
      - n/a
      - 8,412
      - n/a
+   * - mutant-tests
+     - 2026-12-24
+     - both
+     - RTL mutants, bench and coverage (so-mut-part, so-mut-top, so-cov-part, so-cov-top), with their runs before the case changes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
