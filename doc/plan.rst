@@ -205,6 +205,19 @@ loads' centre inside that fence, from the leaves up, and the skew through
 both levels came to 90.2 ps at SS and 61.6 ps at FF in the flat extracted
 run (run route-top-fences).
 
+A trunk drawn by script was tried in place of the builder's upper levels: a
+riser through the corridor east of the middle bottom partition, a root in
+the middle channel midway between the outermost partition pins, two stages
+of equal length (128.9 um each) to every partition pin, and taps for the
+top's fences and areas, each aimed at the partitions' middle arrival with
+delay stages. By the placement estimate it brought the skew to 57 ps at SS
+and the partition pins within 10 ps. On the routed wires the pins came up to
+40 ps apart, a second aim in the ECO held them to 17 ps, and sign-off then
+failed the tensor port registers' skew, parasitics on 253 clock nets and
+hold at FF (run clock-trunk-attempts). The routed trunk cost about 0.25 ps a
+micron, so its insertion came 35 ps later than the builder's tree. The tree
+builder's tree therefore stays.
+
 Budgets
 -------
 
