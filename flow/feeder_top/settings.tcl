@@ -65,10 +65,12 @@ set clock_buffer_distance 100
 
 # Timing repair, in ps
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than against
-# its views, so the top keeps 10 ps before routing and 8 ps in the ECO.
+# its views, so the top keeps 10 ps before routing. The ECO keeps 12 ps,
+# because rerouting its nets cost a beat path 8.7 ps of hold at FF (run
+# ir-top-grid).
 set setup_margin 10.0
 set hold_margin 10.0
-set eco_hold_margin 8.0
+set eco_hold_margin 12.0
 # Rerouting the ECO's nets cost the chain through the north units 24.7 ps
 # (run route-top-fences), so setup is repaired with that much in hand.
 set eco_setup_margin 25.0
