@@ -417,3 +417,14 @@ macros included.
      - DRC and LVS pass
      - 239,314 and 18,580 (dies)
      - 85.2% of the L, 54.6%
+   * - ir-top-grid
+     - 2026-12-24
+     - feeder_top
+     - routed with 4 threads from the grid stage (M9 every 5.4 um, VDD straps at the partitions' middles and north ends, bottom margin pair, bumps on M8 straps); sign-off drop 1.43% VDD, 1.92% VSS with pads, 2.04% and 2.30% with one point a bump; slack passes
+     - +23.4 (sign-off)
+     - 0
+     - +1.85 at FF (sign-off)
+     - 6 gcell edges at global route
+     - 0 router markers; sign-off DRC not run
+     - 239,314 (die)
+     - 85.2% of the L
