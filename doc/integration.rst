@@ -145,24 +145,63 @@ written out (``-reference_pin``).
 Supply
 ------
 
-The feeder's power mesh is on M8 and M9. Pairs of 1.6 um straps repeat every
-10.8 um on both layers, and the M9 straps are the supply pins of the
-abstract: 61 for ``VDD`` and 61 for ``VSS``, none of them in the notch.
-Connect your grid or bumps to the M9 straps. The feeder's own drop was
-measured from modelled bump pads on M9, 72 for ``VDD`` and 69 for ``VSS``
-about 54 um apart, with one of each rail over every partition's south macro
-row. Each pad is 16 um square and lands on two straps of its rail. If your
-bumps land on the straps more sparsely, or on one strap each, the feeder's
-drop grows.
+The feeder's power mesh is on M8 and M9. On M8, pairs of 1.6 um straps
+repeat every 10.8 um. On M9, 1.6 um straps of ``VDD`` and ``VSS`` alternate
+2.7 um apart, so each rail has a strap every 5.4 um, and these M9 straps
+are the supply pins of the abstract, none of them in the notch. The layout
+of run ir-top-grid has 120 M9 straps of each rail. The hand-off views have
+not been written from that layout yet, and those of handoff-fences still
+show the earlier mesh with M9 straps every 10.8 um.
 
 The specification allows 3% of static IR drop per rail, and in a hierarchy
 the drops of the levels add. The feeder's 3% is split as 0.5% in the
-partition and 2.5% at the top, both measured from the M9 bump sites. The
-drop in your grid from the supply to those sites is outside the feeder's
+partition and 2.5% at the top, both measured from the bump pads below. The
+drop in your grid from the supply to those pads is outside the feeder's
 budget, so you must hold it to what your chip's limit leaves after the
 feeder's 3%. Sign-off measured 0.38% on ``VDD`` and 0.28% on ``VSS`` in the
-partition (signoff-part-south-row), and 2.00% on ``VDD`` and 2.11% on
-``VSS`` at the top with the pad model (run route-top-fences).
+partition (signoff-part-south-row), and 1.43% on ``VDD`` and 1.92% on
+``VSS`` at the top with the bump plan below (run ir-top-grid).
+
+Bump plan
+~~~~~~~~~
+
+The top's drop rests on these bumps, so your package must land at least
+this many, this large, at these sites. Each bump is a 16 um square pad that
+covers two adjacent M9 straps of its rail (5.4 um apart) along 16 um of
+their length, and it is centred on an M8 strap of the same rail, so its
+current enters both layers of the mesh at once. The table gives the two
+straps under each pad and the pad's centre line, in the block's
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - Straps under a pad (x, um)
+     - Rows (y, um)
+   * - ``VDD``
+     - 72
+     - 2.0 and 7.4, and every 54 um east up to 596.0 and 601.4
+     - 23.28, 77.28, 120.48, 174.48, 228.48, 271.68, 325.68
+   * - ``VSS``
+     - 69
+     - 31.7 and 37.1, and every 54 um east up to 625.7 and 631.1
+     - 25.88, 79.88, 123.08, 177.08, 220.28, 274.28, 317.48
+
+East of x 389.286 um no pad may reach into the notch, so there each rail
+has only its four lower rows, and the ``VSS`` row at 177.08 um moves down to
+166.28 um. In the rows above the notch's lower edge, the ``VDD`` column at
+380.0 um takes the straps at 374.6 and 380.0 um. Each partition has one row
+of each rail over its south macro row: the bottom row's partitions at
+19.0 um (``VDD``) and 21.6 um (``VSS``) above their south edge, the top
+row's at 18.8 um and 27.0 um below their north edge.
+
+If your bumps land at the same sites but feed only one point of one strap
+each, the top reads 2.04% on ``VDD`` and 2.30% on ``VSS`` (run
+ir-top-grid), still within its 2.5%. Bumps placed between the M8 straps
+of their rail, further apart or smaller than these raise the drop, and
+must be checked again.
 
 Reset sequence
 --------------

@@ -170,11 +170,18 @@ and M9 carry the top's power mesh. The M5 straps of the channels reach M8
 through stacks of eight cut rows, whose M6 pads are 600 nm tall (M6 may span
 at most 640 nm across its direction), and the band's pair of M8 straps stands
 5.2 um above the bottom row's pin edge, clear of the partitions' pins (run
-route-top-mesh-offset). A pair of M8 straps over the bottom margin and a
-narrower pair just under the notch, east of its edge, feed the rows there, and
-the band's three rows next to the notch are left out, because the grid's M5
-straps stop short of the notch pins and their VDD rail reached 5 of 49 straps
-(static drop 9.79% before, 0.99% after, run route-top-straps).
+route-top-mesh-offset). A pair of 0.8 um M8 straps inside the bottom margin
+and a narrower pair just under the notch, east of its edge, feed the rows
+there, and the band's three rows next to the notch are left out, because the
+grid's M5 straps stop short of the notch pins and their VDD rail reached 5 of
+49 straps (static drop 9.79% before, 0.99% after, run route-top-straps). M9
+carries no signal, so its straps repeat every 5.4 um for each rail, twice as
+often as the M8 pairs. Two more VDD straps on M8 cross the bottom row's
+middles and the top row's north edges, where the drop analysis draws the
+partitions' current from their M5 straps, and every bump is centred on an M8
+strap of its rail. Together these brought the top's drop with pads from
+2.00% to 1.43% on VDD and from 2.11% to 1.92% on VSS (run ir-top-grid). The
+bump plan is given in the integration notes.
 
 The box follows from the partition: five columns of 113.2 um, four channels
 of 11.7 um, two strips of 13.8 um and edge margins of 4.3 um come to

@@ -25,8 +25,12 @@ gave SIGNOFF PASS for `decode_part` and `feeder_top`, and every own check
 passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
 built every hand-off view and read each one back. The figures below come
 from that run unless another run is named (records in runs/). Later commits
-add the clock arrival runs of mode `shift` and change documents and records;
-no layout script changed after `7d4df9e`.
+add the clock arrival runs of mode `shift`, and change the top's power grid,
+its bump plan and the ECO's hold margin (run ir-top-grid). That layout, made
+with 4 threads, passed sign-off's drop check (1.43% on VDD, 1.92% on VSS)
+and slack check (+23.4 ps setup, +1.85 ps hold). Its whole sign-off run,
+the 8-thread build that `make` makes and the hand-off views are still to
+be made.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
@@ -50,7 +54,7 @@ to 90 ps and cleared the route, the slews and the clock slew.
 | clock slew at TT | 60 ps | within the limit at every clock pin of both levels | sign-off clocks check |
 | hold buffers | under 10% (partition), 8% (top) | 2.95% in the partition; 3.08% at the top | own check hold_share |
 | SLVT share | at most 28% of cells | 4.7% of both levels' final cells | own check vt_share |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 2.00% VDD, 2.11% VSS, with the bumps modelled as 16 um pads | sign-off ir check |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 1.43% VDD, 1.92% VSS with the bump plan of the integration notes, 2.04% and 2.30% with one point a bump | sign-off ir check; top: run ir-top-grid |
 | slew, load, DRC, LVS | none over, clean | none over; DRC and LVS pass at both levels | sign-off electrical, drc and lvs checks |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 85%, top 93% and 80% | sign-off mutants |
 | coverage | 90% of lines and branches | partition 100% and 99.7%, top 100% and 99.9% | sign-off coverage |
@@ -76,10 +80,10 @@ Open: nothing stands in a pending list. These are known weaknesses:
   packets over 64 bytes, which no test sends.
 - 32 `OAI221xp5` gates in the link units drive nothing, and the top's
   netlist has 48 outputs without a load.
-- The top's drop check passes with the bumps modelled as 16 um pads on two
-  straps of their rail. With one point a bump it read 3.17% on VDD and 4.18%
-  on VSS (run route-top-fences), so a package whose bumps land on one strap
-  each needs the drop checked again.
+- The top's drop rests on the bump plan of the integration notes: 16 um pads
+  on two M9 straps of their rail, centred on M8 straps of that rail. Fed at
+  one point a bump at the same sites, it reads 2.04% on VDD and 2.30% on VSS
+  (run ir-top-grid). Other bump sites need the drop checked again.
 - The flat hold slack is +2.5 ps at FF, with the 8 ps uncertainty kept.
 - The trunk was left to the tree builder, not drawn on M6 and M7 with wider
   rules; the skew through both levels met its limit without it.
