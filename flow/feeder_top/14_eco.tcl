@@ -103,6 +103,11 @@ if {[worst_slack -max] < $eco_setup_margin} {
 # above (run route-top-fences).
 repair_limited_nets "after hold repair"
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+
+# Repair the nets of the last hold buffers
+# With 12 ps of hold in hand, a HB1xp67 of the second round stood 169 um
+# from the scan input that it drove, at 0.45 ns (run ir-top-grid).
+repair_limited_nets "after the last hold repair"
 join_groups
 detailed_placement
 
