@@ -30,8 +30,9 @@ add the clock arrival runs of mode `shift`, make the reference model take
 the `errors` case with both, and extend four test cases so that more
 sign-off mutants are caught (run mutant-tests). The top's RTL changed after the release: its
 link gather units keep only the low two bits of the context slot in their
-completion records (run synth-unloaded-outputs). The top has not been laid
-out and signed off with that change yet.
+completion records (run synth-unloaded-outputs). The top's power grid, its bump plan and the ECO's hold margin changed too
+(run ir-top-grid). The top has not been laid out and signed off with these
+changes from a clean checkout yet.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
@@ -55,7 +56,7 @@ to 90 ps and cleared the route, the slews and the clock slew.
 | clock slew at TT | 60 ps | within the limit at every clock pin of both levels | sign-off clocks check |
 | hold buffers | under 10% (partition), 8% (top) | 2.95% in the partition; 3.08% at the top | own check hold_share |
 | SLVT share | at most 28% of cells | 4.7% of both levels' final cells | own check vt_share |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 2.00% VDD, 2.11% VSS, with the bumps modelled as 16 um pads | sign-off ir check |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 1.43% VDD, 1.92% VSS with the bump plan of the integration notes, 2.04% and 2.30% with one point a bump | sign-off ir check; top: run ir-top-grid |
 | slew, load, DRC, LVS | none over, clean | none over; DRC and LVS pass at both levels | sign-off electrical, drc and lvs checks |
 | mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 93% and 90% | sign-off mutants, runs so-mut-part and so-mut-top |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off coverage, runs so-cov-part and so-cov-top |
@@ -84,10 +85,10 @@ Open: nothing stands in a pending list. These are known weaknesses:
   the partition never reads macro bits (127). `make unloaded-outputs` allows
   exactly these, with their reasons in scripts/checks.mk (run
   synth-unloaded-outputs).
-- The top's drop check passes with the bumps modelled as 16 um pads on two
-  straps of their rail. With one point a bump it read 3.17% on VDD and 4.18%
-  on VSS (run route-top-fences), so a package whose bumps land on one strap
-  each needs the drop checked again.
+- The top's drop rests on the bump plan of the integration notes: 16 um pads
+  on two M9 straps of their rail, centred on M8 straps of that rail. Fed at
+  one point a bump at the same sites, it reads 2.04% on VDD and 2.30% on VSS
+  (run ir-top-grid). Other bump sites need the drop checked again.
 - The flat hold slack is +2.5 ps at FF, with the 8 ps uncertainty kept.
 - The trunk was left to the tree builder, not drawn on M6 and M7 with wider
   rules; the skew through both levels met its limit without it.
