@@ -1,5 +1,5 @@
 Top route with the chains ordered by clock arrival
-=================================================
+==================================================
 
 This run follows route-top-chain, whose hold repair put 17,857 buffers into
 the top (9.58% of its cell area) and whose detailed route stopped at 73,190
