@@ -420,8 +420,8 @@ macros included.
    * - ir-top-grid
      - 2026-12-24
      - feeder_top
-     - routed with 4 threads from the grid stage (M9 every 5.4 um, VDD straps at the partitions' middles and north ends, bottom margin pair, bumps on M8 straps); sign-off drop 1.43% VDD, 1.92% VSS with pads, 2.04% and 2.30% with one point a bump; slack passes
-     - +23.4 (sign-off)
+     - routed with 4 threads from the grid stage (M9 every 5.4 um, VDD straps at the partitions' middles and north ends, bottom margin pair, bumps on M8 straps) and an ECO with 12 ps of hold in hand; sign-off drop 1.43% VDD, 1.92% VSS with pads, 2.04% and 2.30% with one point a bump; grid, routing, LVS, slack, electrical and clocks pass
+     - +22.0 (sign-off)
      - 0
      - +1.85 at FF (sign-off)
      - 6 gcell edges at global route

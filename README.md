@@ -26,11 +26,11 @@ passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
 built every hand-off view and read each one back. The figures below come
 from that run unless another run is named (records in runs/). Later commits
 add the clock arrival runs of mode `shift`, and change the top's power grid,
-its bump plan and the ECO's hold margin (run ir-top-grid). That layout, made
-with 4 threads, passed sign-off's drop check (1.43% on VDD, 1.92% on VSS)
-and slack check (+23.4 ps setup, +1.85 ps hold). Its whole sign-off run,
-the 8-thread build that `make` makes and the hand-off views are still to
-be made.
+its bump plan and the ECO's hold repair (run ir-top-grid). That layout,
+made with 4 threads, passed sign-off's drop (1.43% on VDD, 1.92% on VSS),
+grid, routing, LVS, slack (+22.0 ps setup, +1.85 ps hold), electrical and
+clock checks. Its whole sign-off run, the 8-thread build that `make` makes
+and the hand-off views are still to be made.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
