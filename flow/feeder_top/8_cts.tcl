@@ -25,6 +25,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[l
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
     -distance_between_buffers $clock_buffer_distance {*}$layout_tree_gate_copies
 fence_clock_buffers
+sharpen_late_branches SS $clock_late_spread
 detailed_placement
 check_placement
 global_connect

@@ -62,3 +62,86 @@ proc report_balance {label corners} {
     }
     return $gaps
 }
+
+# Return the register clock pins below a clock net, through buffers and gates
+proc registers_below {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend registers $iterm
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend registers $iterm
+        } else {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend registers {*}[registers_below [$output getNet]]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+# Size up the clock cells that serve only the latest top registers
+# The tree builder can leave one gated branch behind the rest: at the tree
+# stage of the first 1.1 build the 532 registers of the line chain's pipeline
+# came 37 ps after every other top register, behind a BUFx4f and an ICGx3
+# with 58 and 62 ps edges. Every clock cell whose registers all lie more than
+# a spread after the 99th percentile is sized up once.
+proc sharpen_late_branches {corner spread} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    lassign [top_clock_pins] partitions registers
+    set times {}
+    foreach pin $registers {
+        dict set times $pin [clock_arrival $pin $corner]
+    }
+    set sorted [lsort -real [dict values $times]]
+    set bound [expr {[lindex $sorted [expr {int(0.99 * [llength $sorted])}]] + $spread}]
+    set late {}
+    dict for {pin time} $times {
+        if {$time > $bound} {
+            dict set late $pin 1
+        }
+    }
+    set cells {}
+    foreach pin [dict keys $late] {
+        set driver [net_driver [$pin getNet]]
+        while {$driver ne "NULL"} {
+            set cell [$driver getInst]
+            dict set cells [$cell getName] $cell
+            set input [$cell findITerm A]
+            if {$input eq "NULL"} {
+                set input [$cell findITerm CLK]
+            }
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set driver [net_driver [$input getNet]]
+        }
+    }
+    set sized 0
+    dict for {name cell} $cells {
+        set below [registers_below [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]] getNet]]
+        if {![llength $below] || [llength [lmap pin $below {expr {[dict exists $late $pin] ? [continue] : $pin}}]]} {
+            continue
+        }
+        set master [[$cell getMaster] getName]
+        if {[regexp {^BUFx(2|3|4f|6f|8)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+            set bigger BUFx12f_ASAP7_75t_$flavour
+        } elseif {[regexp {^ICGx[0-9p]+(DC)?_ASAP7_75t_(\w+)$} $master -> dc flavour] && ![string match ICGx8DC* $master]} {
+            set bigger ICGx8DC_ASAP7_75t_$flavour
+        } else {
+            continue
+        }
+        $cell swapMaster [[ord::get_db] findMaster $bigger]
+        incr sized
+    }
+    puts [format "clock: %d top registers later than %.1f ps, %d clock cells that serve only them sized up" \
+        [dict size $late] $bound $sized]
+}
