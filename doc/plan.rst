@@ -225,6 +225,15 @@ hold at FF (run clock-trunk-attempts). The routed trunk cost about 0.25 ps a
 micron, so its insertion came 35 ps later than the builder's tree. The tree
 builder's tree therefore stays.
 
+The builder can still leave one gated branch behind the rest. In the first
+build of release 1.1 the 532 registers of the line chain's pipeline came
+37 ps after every other top register, behind a ``BUFx4f`` and an ``ICGx3``
+with edges of 58 and 62 ps. After the tree is built, every clock cell whose
+registers all lie more than 10 ps after the 99th percentile of the top's
+register arrivals is sized up once (to ``BUFx12f`` or ``ICGx8DC``), which
+brought that build's skew at the tree stage from 91.8 to 63.2 ps at SS
+(run release-1.1).
+
 Budgets
 -------
 
