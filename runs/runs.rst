@@ -450,3 +450,14 @@ macros included.
      - 0 router markers; sign-off DRC not run
      - 239,314 (die)
      - 85.2% of the L
+   * - clock-trunk-attempts
+     - 2026-12-24
+     - feeder_top
+     - four designed clock trunks from the 1.0 placement; attempt 4 routed with an ECO aim: skew 57.3 ps SS, 54.9 ps FF at the final stage, sign-off fails port skew (76.8 ps), parasitics on 253 clock nets and hold (-43 ps FF); not adopted
+     - +20.7 (flow)
+     - 0
+     - +8.3 at FF (flow), -43.1 (sign-off)
+     - n/a
+     - 0 router markers
+     - 239,314 (die)
+     - 85.2% of the L
