@@ -87,22 +87,23 @@ the middle channel and spreads east and west along the middle line. The
 specification limits the insertion delay to 595 ps at every register and
 SRAM clock pin through both levels, so that the tensor port's registers can
 be matched to the NPU's tree. Match your tree to the arrivals at those port
-registers, which the flat extracted run of handoff-fences gives as follows
-(without derates):
+registers, which the flat extracted run on the hand-off views of release 1.1
+(commit ``2479bb3``, run release-1.1) gives as follows, without derates:
 
 ==========================================  =================  =================
 Pins                                        SS                 FF
 ==========================================  =================  =================
-tensor and completion port registers (562)  481.5 to 515.4 ps  306.1 to 325.0 ps
-every register and SRAM clock pin (49,265)  up to 520.3 ps     up to 337.4 ps
-spread across both levels                   86.8 ps            58.7 ps
-spread inside a partition                   at most 54.3 ps    at most 30.5 ps
+tensor and completion port registers (562)  458.6 to 499.3 ps  300.7 to 335.4 ps
+every register and SRAM clock pin (49,137)  up to 522.1 ps     up to 357.0 ps
+spread across both levels                   86.7 ps            73.3 ps
+spread inside a partition                   at most 53 ps      at most 30 ps
 ==========================================  =================  =================
 
-The latest arrival at the tensor port registers is 515.4 ps at SS and
-325.0 ps at FF. The own clock arrival check on the parasitics that the
+The latest arrival at the tensor port registers is 499.3 ps at SS and
+335.4 ps at FF. The own clock arrival check on the parasitics that the
 sign-off runs extract from the same layouts read an insertion delay of
-534.7 ps and a spread of 90.2 ps at SS (run route-top-fences). The two runs
+543.3 ps and a spread of 98.8 ps at SS, and 84.9 ps at FF (run
+release-1.1). The two runs
 extract the same layout differently, so allow for about 15 ps between them.
 The per-pin table is the hand-off view ``clock_arrivals.tsv``.
 
@@ -113,7 +114,7 @@ smallest input slew the models give:
 ===============  =================  =================  =================
 Model            SS                 TT                 FF
 ===============  =================  =================  =================
-``feeder_top``   419.9 to 534.4 ps  324.4 to 410.4 ps  272.6 to 346.1 ps
+``feeder_top``   422.0 to 537.9 ps  329.8 to 432.8 ps  277.9 to 375.8 ps
 ``decode_part``  188.8 to 246.5 ps  142.9 to 180.8 ps  116.8 to 145.4 ps
 ===============  =================  =================  =================
 
@@ -148,10 +149,8 @@ Supply
 The feeder's power mesh is on M8 and M9. On M8, pairs of 1.6 um straps
 repeat every 10.8 um. On M9, 1.6 um straps of ``VDD`` and ``VSS`` alternate
 2.7 um apart, so each rail has a strap every 5.4 um, and these M9 straps
-are the supply pins of the abstract, none of them in the notch. The layout
-of run ir-top-grid has 120 M9 straps of each rail. The hand-off views have
-not been written from that layout yet, and those of handoff-fences still
-show the earlier mesh with M9 straps every 10.8 um.
+are the supply pins of the abstract, none of them in the notch. The
+abstract of release 1.1 has 240 M9 straps, 120 of each rail.
 
 The specification allows 3% of static IR drop per rail, and in a hierarchy
 the drops of the levels add. The feeder's 3% is split as 0.5% in the

@@ -8,6 +8,84 @@ hand-off views with ``make handoff``. Its figures are recorded in runs/ under
 the run's name and in runs/signoff.csv. A tag may mark the commit, but these
 notes and the README name the commit itself.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``2479bb3``, built by run release-1.1 (``make signoff
+CPUS=0-14 SIGNOFF_FLAGS=--record`` in a clone first made at ``a54ea2f`` and
+brought to ``2479bb3`` after its first pass, as the run's record describes).
+Later commits change documents and records only. The hand-off views were
+built from the same build folder with ``make handoff``.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tensor writer's link units keep only the low two bits of the context
+  slot in their completion records, so no cell of the top drives nothing
+  but the full adders whose carry has no weight (run
+  synth-unloaded-outputs). An own check lists every output without a load.
+- The reference model takes a broken ``tkeep`` and data packets of more
+  than 64 bytes as the interface gives, and the ``errors`` case sends both.
+  The RTL already did so.
+- Four test cases were extended so that the surviving mutants of release 1.0
+  are caught, among them the top's mutant 94 and the partition's mutants
+  90 and 97 (run mutant-tests).
+- The top's grid has M9 straps every 5.4 um, extra VDD straps over the
+  partitions' middles and north ends and a strap pair in the bottom margin,
+  and the bumps sit on M8 straps of their rail (run ir-top-grid). The bump
+  plan that the drop rests on is in the integration notes.
+- The ECO repairs hold with 12 ps in hand and repairs slew after its last
+  hold round, and the tree stage sizes up the clock cells of a late gated
+  branch.
+- Four designed clock trunks were tried and not adopted (run
+  clock-trunk-attempts). The tree builder's tree stays.
+
+Signed off
+~~~~~~~~~~
+
+Both levels gave SIGNOFF PASS (``decode_part`` 28 checks, ``feeder_top``
+29 checks) and every own check passed.
+
+======================================  =====================  =================
+Figure                                  Release 1.1            Release 1.0
+======================================  =====================  =================
+top setup and hold slack                +19.2 ps, +2.3 ps      +5.5 ps, +3.9 ps
+partition setup and hold slack          +164.5 ps, +9.3 ps     +164.5 ps, +9.3 ps
+flat setup and hold slack               +19.1 ps, +2.3 ps      +5.3 ps, +2.5 ps
+insertion through both levels, SS       543.3 ps               534.7 ps
+skew through both levels, SS and FF     98.8 ps, 84.9 ps       90.2 ps, 61.6 ps
+partition skew                          52 ps                  53 ps
+latest tensor port register, SS and FF  499.3 ps, 335.4 ps     515.4 ps, 325.0 ps
+static drop, top, pads                  1.43% VDD, 1.92% VSS   2.00% VDD, 2.11% VSS
+static drop, top, one point a bump      2.04% VDD, 2.30% VSS   3.17% VDD, 4.18% VSS
+static drop, partition                  0.38% VDD, 0.28% VSS   0.38% VDD, 0.28% VSS
+hold buffers, top and partition         3.55%, 2.95%           3.08%, 2.95%
+SLVT share                              7.3% of cells          4.7% of cells
+mutants, top                            93% (control 90%)      93% (control 80%)
+mutants, partition                      90% (control 95%)      90% (control 85%)
+throughput                              481.1                  481.1
+======================================  =====================  =================
+
+The one-point drop of release 1.1 comes from run ir-top-grid, on a layout of
+the same grid made with 4 threads; the release run checked the pad model.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The clock tree is the tree builder's. The skew through both levels rose
+  to 98.8 ps at SS, 1.2 ps inside its limit, and to 84.9 ps at FF, because
+  the line chain's pipeline branch comes about 28 ps after the partitions'
+  latest registers on the extracted wires. The partition instances'
+  earliest registers lie 17.2 ps apart (aim 5 ps). None of the four
+  designed trunks passed sign-off (run clock-trunk-attempts).
+- The flat hold slack is +2.3 ps at FF (aim +5 ps), with the 8 ps
+  uncertainty kept.
+- Four sign-off mutants survive at each level. One is proved equal to the
+  design, one is caught by the run ``switch``, which sign-off does not run,
+  and the reasons of the rest rest on reading (doc/verification.rst).
+- The drop rests on the bump plan of the integration notes. Other bump
+  sites need the drop checked again.
+
 Release 1.0
 -----------
 

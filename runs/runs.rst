@@ -461,3 +461,14 @@ macros included.
      - 0 router markers
      - 239,314 (die)
      - 85.2% of the L
+   * - release-1.1
+     - 2026-12-24
+     - both
+     - make signoff in a clone brought from a54ea2f to 2479bb3: SIGNOFF PASS at both levels, every own check passed, recorded; make handoff
+     - +19.2 top, +164.5 partition
+     - 0
+     - +2.3 at FF (top and flat)
+     - n/a
+     - DRC and LVS pass
+     - 239,314 and 18,580 (dies)
+     - 85.2% of the L, 54.6%

@@ -10,7 +10,7 @@ SRAM macros, and the `feeder_top` logic that schedules segments to them and
 gathers their output.
 
 ![Routed top: eight partitions around the middle channel, the notch at the
-northeast (run route-top-fences)](runs/feeder_top.png)
+northeast (run release-1.1)](runs/feeder_top.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the ports and
 protocols (doc/interface.rst), the partition and top units
@@ -19,48 +19,43 @@ and verification (doc/verification.rst). Runs are recorded in runs/.
 
 ## Status
 
-Both levels are signed off, and release 1.0 is tagged `v1.0`. From a clean
-checkout of commit `7d4df9e`, `make signoff` laid out both levels and
-gave SIGNOFF PASS for `decode_part` and `feeder_top`, and every own check
-passed (run release-1.0, recorded in runs/signoff.csv). `make handoff` then
-built every hand-off view and read each one back. The figures below come
-from that run unless another run is named (records in runs/). Later commits
-add the clock arrival runs of mode `shift`, make the reference model take
-`tkeep` and data packets over 64 bytes as the interface gives, extend
-the `errors` case with both, and extend four test cases so that more
-sign-off mutants are caught (run mutant-tests). The top's RTL changed after the release: its
-link gather units keep only the low two bits of the context slot in their
-completion records (run synth-unloaded-outputs). The top's power grid, its bump plan and the ECO's hold margin changed too
-(run ir-top-grid). The top has not been laid out and signed off with these
-changes from a clean checkout yet.
+Release 1.1 is commit `2479bb3`, and both levels are signed off at it.
+`make signoff` gave SIGNOFF PASS for `decode_part` and `feeder_top`, and
+every own check passed (run release-1.1, recorded in runs/signoff.csv).
+`make handoff` then built every hand-off view and read each one back.
+Release 1.0 is commit `7d4df9e` (run release-1.0). The release notes
+(doc/releases.rst) give what each release signs off and leaves open. The
+figures below come from run release-1.1 unless another run is named
+(records in runs/). Later commits change documents and records only.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
-gather units' clock buffers stand inside their fences, and the north
-margin's fences leave the rows above them open to buffers (run
-route-top-fences), which brought the skew through both levels from 137 ps
-to 90 ps and cleared the route, the slews and the clock slew.
+power mesh has M9 straps every 5.4 um for each rail over bumps that sit on
+M8 straps of their rail (run ir-top-grid), and its clock tree is the tree
+builder's, with the gather units' clock buffers inside their fences (run
+route-top-fences) and a late gated branch sized up at the tree stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, mode `func` | 1.111 ns at SS and FF | partition +164.5 ps setup, +9.3 ps hold; top +5.5 ps setup, +3.9 ps hold (sign-off, every mode and corner); flat +5.3 ps setup, +2.5 ps hold across both levels | release-1.0 |
+| clock, mode `func` | 1.111 ns at SS and FF | partition +164.5 ps setup, +9.3 ps hold; top +19.2 ps setup, +2.3 ps hold (sign-off, every mode and corner); flat +19.1 ps setup, +2.3 ps hold across both levels | release-1.1 |
 | throughput | at least 475 symbols per kcycle per decoder | 481.1 | sign-off bench run `workload` |
 | sparse blocks | bounded by the tensor port | 151.4 symbols per kcycle per decoder | sign-off bench run `sparse` |
 | context switch | at most 9 cycles | at most 3 cycles to never-run (99) and resumed (89) segments | `make switch-check` (run `switch`) |
-| decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 14,116 + 47,695 = 160,623 cells | release-1.0 synthesis |
+| decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 14,116 + 47,445 = 160,373 cells | release-1.1 synthesis |
 | partition utilization | 54% | 54.6% routed | own check utilization |
-| partition aspect, die | within 1.5:1; at most 18,700 um2 | 113.184 x 164.160 um, 1.450:1, 18,580 um2 | release-1.0 |
-| top box | 1.7 to 1.8:1, channels at most 12 um, at most 249,400 um2 | 648.9 x 368.8 um, 1.759:1, 239,314 um2, channels 11.7 and 11.9 um; 85.2% of the L in use | release-1.0 |
-| insertion and skew through both levels | 595 ps; 100 ps | 534.7 ps at SS; 90.2 ps at SS and 61.6 ps at FF, the same in mode `shift`; latest tensor port register 515.4 ps at SS (hand-off table) | own check clock_arrivals |
-| partition skew, lookup macro gap | 80 ps; 15 ps | 53 ps in the flat run; 6.1 and 7.2 ps at SS | own check clock_arrivals; route-part-north-row-cut |
-| clock slew at TT | 60 ps | within the limit at every clock pin of both levels | sign-off clocks check |
-| hold buffers | under 10% (partition), 8% (top) | 2.95% in the partition; 3.08% at the top | own check hold_share |
-| SLVT share | at most 28% of cells | 4.7% of both levels' final cells | own check vt_share |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 1.43% VDD, 1.92% VSS with the bump plan of the integration notes, 2.04% and 2.30% with one point a bump | sign-off ir check; top: run ir-top-grid |
+| partition aspect, die | within 1.5:1; at most 18,700 um2 | 113.184 x 164.160 um, 1.450:1, 18,580 um2 | release-1.1 |
+| top box | 1.7 to 1.8:1, channels at most 12 um, at most 249,400 um2 | 648.9 x 368.8 um, 1.759:1, 239,314 um2, channels 11.7 and 11.9 um; 85.2% of the L in use | release-1.1 |
+| insertion and skew through both levels | 595 ps; 100 ps | 543.3 ps at SS; 98.8 ps at SS and 84.9 ps at FF, the same in mode `shift`; latest tensor port register 499.3 ps at SS (hand-off table) | own check clock_arrivals |
+| partition skew, lookup macro gap | 80 ps; 15 ps | 52 ps in the flat run; 6.1 and 7.2 ps at SS | own check clock_arrivals; route-part-north-row-cut |
+| clock slew at TT | 60 ps | within the limit at every clock pin of both levels (40.0 ps at the top) | sign-off clocks check |
+| hold buffers | under 10% (partition), 8% (top) | 2.95% in the partition; 3.55% at the top | own check hold_share |
+| SLVT share | at most 28% of cells | 7.3% of both levels' final cells | own check vt_share |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 1.43% VDD, 1.92% VSS with the bump plan of the integration notes, 2.04% and 2.30% with one point a bump (run ir-top-grid) | sign-off ir check |
 | slew, load, DRC, LVS | none over, clean | none over; DRC and LVS pass at both levels | sign-off electrical, drc and lvs checks |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 93% and 90% | sign-off mutants, runs so-mut-part and so-mut-top |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off coverage, runs so-cov-part and so-cov-top |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 93% and 90% | sign-off mutants |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off coverage |
 | scan | 8 chains a partition, 8 at the top | 72 chains, each shifted through the final netlists | own check scan_shift |
+| cells that drive nothing | none but those listed with a reason | 17 full adder carries at the top, 128 listed outputs in the partition | own check unloaded_outputs |
 
 ## Closed and open
 
@@ -68,30 +63,32 @@ Closed: the specification and review tables, the protocol models, the
 reference model and case generator, the RTL of both levels with the context
 switch of DR-25, the testbench with twelve sign-off runs and the run
 `switch`, constraints for both modes, synthesis and scan of both levels,
-both layouts with their sign-off runs, the own checks, and the hand-off views
-of both levels (`make handoff`, described in doc/integration.rst).
+both layouts with their sign-off runs, the own checks, the hand-off views of
+both levels (`make handoff`, described in doc/integration.rst), and the
+release notes.
 
 Open: nothing stands in a pending list. These are known weaknesses:
 
+- The skew through both levels is 98.8 ps at SS, 1.2 ps inside its limit,
+  and 84.9 ps at FF. Its latest registers are the line chain's pipeline,
+  whose gated branch comes about 28 ps after the partitions' latest
+  registers on the extracted wires. Four designed clock trunks were tried,
+  and none passed sign-off (run clock-trunk-attempts).
+- The flat hold slack is +2.3 ps at FF, with the 8 ps uncertainty kept.
 - Four sign-off mutants survive at each level, each listed with its reason in
-  doc/verification.rst. Of the partition's four, one is proved equivalent
+  doc/verification.rst. One of the partition's is proved equal to the design
   where the partition stands in the top, and one is caught by the run
-  `switch`, which sign-off does not run. The other two and the top's four
-  change only timing, the choice of decoder, or state that is rewritten with
-  its own value or not yet read, and their reasons rest on reading. Two hand-made mutants of the fetch unit's second window
-  survive the run `switch`.
+  `switch`, which sign-off does not run. The reasons of the other two and of
+  the top's four rest on reading. Two hand-made mutants of the fetch unit's
+  second window survive the run `switch`.
 - Outputs without a load remain where a full adder forms the top bit of a
   sum (17 in the top's synthesized netlist, 1 in the partition's) and where
   the partition never reads macro bits (127). `make unloaded-outputs` allows
   exactly these, with their reasons in scripts/checks.mk (run
   synth-unloaded-outputs).
 - The top's drop rests on the bump plan of the integration notes: 16 um pads
-  on two M9 straps of their rail, centred on M8 straps of that rail. Fed at
-  one point a bump at the same sites, it reads 2.04% on VDD and 2.30% on VSS
-  (run ir-top-grid). Other bump sites need the drop checked again.
-- The flat hold slack is +2.5 ps at FF, with the 8 ps uncertainty kept.
-- The trunk was left to the tree builder, not drawn on M6 and M7 with wider
-  rules; the skew through both levels met its limit without it.
+  on two M9 straps of their rail, centred on M8 straps of that rail. Other
+  bump sites need the drop checked again.
 
 ## Building
 
