@@ -15,7 +15,9 @@ northeast (run release-1.1)](runs/feeder_top.png)
 The specification is in doc/: the plan (doc/plan.rst), the ports and
 protocols (doc/interface.rst), the partition and top units
 (doc/partition.rst, doc/top.rst), the design review (doc/design_review.rst)
-and verification (doc/verification.rst). Runs are recorded in runs/.
+and verification (doc/verification.rst). The integration notes
+(doc/integration.rst) and the release notes (doc/releases.rst) are for the
+chip team. Runs are recorded in runs/.
 
 ## Status
 
