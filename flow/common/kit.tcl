@@ -10,6 +10,10 @@ set lib_dir $platform_dir/lib/NLDM
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 
+# Resistance of each cut in ohms, as the platform's setRC.tcl gives it in kilohms
+# The kit gives V9 none, so it takes V8's.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # Physical views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \

@@ -20,6 +20,38 @@ proc open_stage {odb {corner SS}} {
         -clock $min_clock_layer-$max_routing_layer
 }
 
+# Extract the routed wires into a SPEF file by OpenROAD's extraction, as the sign-off extracts them
+# The router's own extraction gave 8.7% more capacitance than the
+# sign-off's on the same partition, and read no via resistance, since
+# set_layer_rc stores the platform's via figures in kilohms where extraction
+# reads ohms. OpenROAD extracts a DEF of the layout here, with each cut in
+# ohms, in a session of its own.
+proc extract_wires {spef} {
+    global tech_lef cell_lefs macro_lefs platform_dir cut_resistance
+    set lefs [concat [list $tech_lef] $cell_lefs $macro_lefs]
+    if {[info exists ::partition_lef]} {
+        lappend lefs $::partition_lef
+    }
+    set stem [file rootname $spef]
+    write_def $stem.def
+    set script [open $stem.extract.tcl w]
+    foreach lef $lefs {
+        puts $script [list read_lef $lef]
+    }
+    puts $script [list read_def $stem.def]
+    puts $script {set tech [ord::get_db_tech]}
+    dict for {layer ohms} $cut_resistance {
+        puts $script "\[\$tech findLayer $layer\] setResistance $ohms"
+    }
+    puts $script {define_process_corner -ext_model_index 0 X}
+    puts $script [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+    puts $script [list write_spef $spef]
+    close $script
+    exec openroad -no_splash -no_init -threads 1 -exit $stem.extract.tcl >$stem.extract.log 2>@1
+    file delete $stem.def
+    puts "extract: $spef by OpenROAD, log $stem.extract.log"
+}
+
 # Save a stage's database and a DEF of it
 proc save_stage {name} {
     global build_dir

@@ -20,8 +20,7 @@ write_def $build_dir/${design}_final.def
 write_verilog $build_dir/${design}_final.v
 
 # Time both corners on the extracted wires, read back as the sign-off reads them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${design}_final.spef
+extract_wires $build_dir/${design}_final.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/${design}_final.spef
 }

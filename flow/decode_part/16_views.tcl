@@ -11,8 +11,7 @@ open_stage_corners $build_dir/15_final.odb [list $corner]
 set_propagated_clock [all_clocks]
 
 # Time on the extracted wires, read back as the sign-off reads them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${design}_$role.spef
+extract_wires $build_dir/${design}_$role.spef
 read_spef $build_dir/${design}_$role.spef
 puts "views: $corner setup wns [format %.1f [worst_slack -max]] ps, hold wns [format %.1f [worst_slack -min]] ps"
 

@@ -157,8 +157,10 @@ proc register_clock_pin {inst} {
     return NULL
 }
 
-# Return the rising clock arrival at a pin, midway between early and late, or an empty string
-proc clock_arrival {iterm {corner ""}} {
+# Return the early and the late rising clock arrival at a pin, or an empty list
+# The two differ by about 10 ps at SS without derates, because the cells'
+# input capacitance has a range and the early edge sees its low end.
+proc clock_arrival_range {iterm {corner ""}} {
     set pin [sta::db_to_sta_pin $iterm]
     set options {}
     if {$corner ne ""} {
@@ -166,9 +168,19 @@ proc clock_arrival {iterm {corner ""}} {
     }
     with_output_to_variable text {report_arrival {*}$options -digits 3 $pin}
     if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
+        return [list $early $late]
     }
-    return ""
+    return {}
+}
+
+# Return the rising clock arrival at a pin, midway between early and late, or an empty string
+proc clock_arrival {iterm {corner ""}} {
+    set range [clock_arrival_range $iterm $corner]
+    if {![llength $range]} {
+        return ""
+    }
+    lassign $range early late
+    expr {($early + $late) / 2}
 }
 
 # Return the middle of the rising clock arrivals over a list of pins, halfway between the earliest and the latest

@@ -11,8 +11,7 @@ set_propagated_clock [all_clocks]
 file mkdir $build_dir/reports
 
 # Time the clock on the extracted wires, read back as the sign-off reads them, without the derates that the slack carries
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/reports/clock_$corner.spef
+extract_wires $build_dir/reports/clock_$corner.spef
 read_spef $build_dir/reports/clock_$corner.spef
 unset_timing_derate
 
@@ -33,16 +32,17 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach iterm $pins {
-        set time [clock_arrival $iterm]
-        if {$time eq ""} {
+        set range [clock_arrival_range $iterm]
+        if {![llength $range]} {
             error "clock: no arrival at [$inst getName]/[[$iterm getMTerm] getName]"
         }
-        dict set arrivals "[$inst getName]/[[$iterm getMTerm] getName]" $time
+        dict set arrivals "[$inst getName]/[[$iterm getMTerm] getName]" $range
     }
 }
-set times [dict values $arrivals]
-set earliest [tcl::mathfunc::min {*}$times]
-set latest [tcl::mathfunc::max {*}$times]
+
+# Take the earliest early and the latest late arrival, as the skew across both levels is counted
+set earliest [tcl::mathfunc::min {*}[lmap range [dict values $arrivals] {lindex $range 0}]]
+set latest [tcl::mathfunc::max {*}[lmap range [dict values $arrivals] {lindex $range 1}]]
 set misses {}
 
 # Judge the insertion delay and the spread of arrivals

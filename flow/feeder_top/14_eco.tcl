@@ -21,10 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # Extract the wires, and read them back for both corners, since repairs time by what they read
-# Keep the parasitics of a route that still has shorts, so that the repairs
-# and reports run; the router's markers stay counted.
-extract_parasitics {*}$layout_extract_faults -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/13_route_detail.spef
+extract_wires $build_dir/13_route_detail.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/13_route_detail.spef
 }

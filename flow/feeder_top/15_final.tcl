@@ -23,10 +23,7 @@ write_def $build_dir/${design}_final.def
 write_verilog $build_dir/${design}_final.v
 
 # Time both corners on the extracted wires, read back as the sign-off reads them
-# Keep the parasitics of a route that still has shorts, so that the repairs
-# and reports run; the router's markers stay counted.
-extract_parasitics {*}$layout_extract_faults -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/${design}_final.spef
+extract_wires $build_dir/${design}_final.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/${design}_final.spef
 }

@@ -27,17 +27,19 @@ proc top_clock_pins {} {
     list $partitions $registers
 }
 
-# Return the earliest and latest arrival over a list of pins at a corner
+# Return the earliest early and the latest late arrival over a list of pins at a corner
 proc arrival_range {iterms corner} {
-    set times {}
+    set earliest {}
+    set latest {}
     foreach iterm $iterms {
-        set time [clock_arrival $iterm $corner]
-        if {$time eq ""} {
+        set range [clock_arrival_range $iterm $corner]
+        if {![llength $range]} {
             error "clock: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
-        lappend times $time
+        lappend earliest [lindex $range 0]
+        lappend latest [lindex $range 1]
     }
-    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+    list [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]
 }
 
 # Print where the partitions' registers and the top's registers are clocked at each corner, and return the gaps

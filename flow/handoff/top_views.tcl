@@ -29,10 +29,8 @@ open_top_stage $::env(HANDOFF_DB) [list $corner]
 set_propagated_clock [all_clocks]
 
 # Time on the extracted wires, read back as the sign-off reads them
-# The route's markers are extracted as they stand, as in the final stage.
 file mkdir $out_dir/parasitics
-extract_parasitics {*}$layout_extract_faults -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/parasitics/$corner.spef
+extract_wires $out_dir/parasitics/$corner.spef
 read_spef $out_dir/parasitics/$corner.spef
 puts "views: $design $corner setup wns [format %.1f [worst_slack -max]] ps, hold wns [format %.1f [worst_slack -min]] ps"
 
