@@ -16,9 +16,6 @@ proc layout_setup_effort {area_per_period} {
 # layers, which the detailed router cannot use.
 set layout_route_tracks {-keep_to_tracks}
 
-# Extract a route that still has shorts, so that its timing can be read
-set layout_extract_faults {-allow_connection_faults}
-
 # Route a copy of the placement and write where it is crowded; return 1 if it should route clean
 proc layout_check_routability {report} {
     global layout_route_tracks
