@@ -33,12 +33,12 @@ proc extract_wires {spef} {
         lappend lefs $::partition_lef
     }
     set stem [file rootname $spef]
-    write_def $stem.def
+    write_def $stem.extract.def
     set script [open $stem.extract.tcl w]
     foreach lef $lefs {
         puts $script [list read_lef $lef]
     }
-    puts $script [list read_def $stem.def]
+    puts $script [list read_def $stem.extract.def]
     puts $script {set tech [ord::get_db_tech]}
     dict for {layer ohms} $cut_resistance {
         puts $script "\[\$tech findLayer $layer\] setResistance $ohms"
@@ -48,7 +48,7 @@ proc extract_wires {spef} {
     puts $script [list write_spef $spef]
     close $script
     exec openroad -no_splash -no_init -threads 1 -exit $stem.extract.tcl >$stem.extract.log 2>@1
-    file delete $stem.def
+    file delete $stem.extract.def
     puts "extract: $spef by OpenROAD, log $stem.extract.log"
 }
 
