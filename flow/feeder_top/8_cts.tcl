@@ -15,6 +15,10 @@ set_dont_use $dont_use_cells
 # Price clock wires as M5, not by the platform's far higher figure
 set_wire_rc -clock -layer M5
 
+# Place the clock gates among their registers, with copies for registers far apart
+place_clock_gates $clock_gate_region
+detailed_placement
+
 # Build the tree from the clock pin, balancing the top's registers against the partitions' through their views
 # A root buffer placed by hand in the middle channel was taken as a sink of
 # its own, and the tree builder then padded the port's wire to it by 480 ps,
@@ -25,7 +29,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[l
     -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter \
     -distance_between_buffers $clock_buffer_distance {*}$layout_tree_gate_copies
 fence_clock_buffers
-sharpen_late_branches SS $clock_late_spread
 detailed_placement
 check_placement
 global_connect
@@ -60,6 +63,7 @@ order_chains_by_clock scan_in $scan_chains $scan_run FF
 # Report the tree, with the port budgets still on the ideal clock until the next stage
 estimate_parasitics -placement
 report_balance tree {SS FF}
+write_clock_arrivals tree {SS FF}
 report_corners tree {SS FF}
 
 save_stage 8_cts

@@ -63,8 +63,8 @@ set clock_leaf_size 16
 set clock_leaf_diameter 25
 set clock_buffer_distance 100
 
-# A gated branch later than 10 ps past the 99th percentile of the top's registers is sized up
-set clock_late_spread 10
+# A clock gate whose registers span more than this, in um, gets a copy for each part
+set clock_gate_region 50
 
 # Timing repair, in ps
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than against
