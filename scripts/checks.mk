@@ -3,7 +3,7 @@
 .PHONY: own-checks own-checks-part check-scripts switch-check \
 	scan-shift-part utilization-part vt-share-part hold-share-part \
 	scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
-	hold-share-final-part hold-share-top clock-arrivals flat-timing \
+	hold-share-final-part hold-share-top clock-arrivals clock-correlation flat-timing \
 	unloaded-outputs unloaded-part unloaded-top unloaded-final-part unloaded-final-top
 
 CHECKS_DIR := $(BUILD_DIR)/checks
@@ -82,7 +82,7 @@ hold-share-part: $(PART_BUILD)/$(PART).def
 # Checks of the final layouts of both levels
 # Their inputs come from the sign-off runs, so a missing one fails in the script rather than starting a build.
 own-checks: xcheck switch-check scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
-	hold-share-final-part hold-share-top clock-arrivals flat-timing unloaded-final-part unloaded-final-top
+	hold-share-final-part hold-share-top clock-arrivals clock-correlation flat-timing unloaded-final-part unloaded-final-top
 
 # Four-state reset check of the RTL, and its failure when reset is released too early
 xcheck:
@@ -158,6 +158,12 @@ clock-arrivals: $(foreach run,$(CLOCK_RUNS),$(FLAT_DIR)/clock_arrivals_$(run).tx
 	$(call run_check,clock_arrivals,python3 scripts/clock_arrivals.py \
 		--report $(foreach run,$(CLOCK_RUNS),$(run)=$(FLAT_DIR)/clock_arrivals_$(run).txt) \
 		--handoff $(FLAT_DIR)/clock_arrivals_handoff.tsv)
+
+# The flow's clock arrivals after extraction in the ECO and at the final stage, against the flat run on the sign-off's parasitics
+clock-correlation: $(FLAT_DIR)/clock_arrivals_SS.txt $(FLAT_DIR)/clock_arrivals_FF.txt
+	$(call run_check,clock_correlation,python3 scripts/clock_correlation.py --bound 3 \
+		$(foreach stage,extracted final,$(foreach corner,SS FF,\
+			--pair $(TOP_BUILD)/reports/clock_arrivals_$(stage)_$(corner).txt=$(FLAT_DIR)/clock_arrivals_$(corner).txt)))
 
 flat-timing: $(foreach run,func_SS func_FF shift_SS shift_FF,$(FLAT_DIR)/flat_$(run).rpt)
 	$(call run_check,flat_timing,python3 scripts/flat_timing.py --report \

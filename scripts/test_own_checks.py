@@ -20,6 +20,11 @@ def case_list(options):
     hold = [python, "scripts/hold_share.py", "--lef", f"{CASES}/hold_share/cells.lef", "--prefix", "hold"]
     arrivals = [python, "scripts/clock_arrivals.py", "--handoff", os.path.join(options.out, "handoff_case.tsv"), "--report"]
     good_ff = f"FF={CASES}/clock_arrivals/good_FF.txt"
+    correlation_cases = f"{CASES}/clock_correlation"
+
+    def correlation_case(name):
+        return [python, "scripts/clock_correlation.py", "--bound", "3",
+                "--pair", f"{correlation_cases}/flow_SS.txt={correlation_cases}/{name}_SS.txt"]
     unloaded_cases = f"{CASES}/unloaded_outputs"
     unloaded = [python, "scripts/unloaded_outputs.py", "--lef", f"{unloaded_cases}/cells.lef", "--top", "unloaded_top"]
     unloaded_allowed = ["--allow-pins", "FAx1_*/CON", "--allow-bits", "u_ram/rd_out=1"]
@@ -100,6 +105,12 @@ def case_list(options):
         ("clock_arrivals missing report", arrivals_case("absent"), "FAIL", "is missing", None),
         ("clock_arrivals func report read as shift",
          arrivals + [f"SS_shift={CASES}/clock_arrivals/good_SS.txt", good_ff], "FAIL", "in mode shift", None),
+        ("clock_correlation within 3 ps", correlation_case("flat"), "PASS", "1 listings within 3.0 ps", None),
+        ("clock_correlation register 4.3 ps late", correlation_case("late"), "FAIL", "4.4 ps at the earliest and latest", None),
+        ("clock_correlation register missing from the flat run", correlation_case("missing"), "FAIL",
+         "missing from the flat run", None),
+        ("clock_correlation pin line cut short", correlation_case("cut"), "FAIL", "unparsed line", None),
+        ("clock_correlation missing report", correlation_case("absent"), "FAIL", "is missing", None),
         ("flat_timing closed", timing_case(), "PASS", "over 4 runs", None),
         ("flat_timing setup miss", timing_case(func_SS="setup_miss"), "FAIL", "setup WNS -6.2", None),
         ("flat_timing hold miss", timing_case(shift_FF="hold_miss"), "FAIL", "hold WNS -1.4", None),

@@ -40,6 +40,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Write every pin's early and late arrival, for the correlation with the flat run
+set listing [open $build_dir/reports/clock_arrivals_$corner.txt w]
+puts $listing "# clock arrivals partition corner $corner unit ps: pin early late"
+dict for {name range} $arrivals {
+    puts $listing [format "%s %.3f %.3f" [string map {\\ {}} $name] {*}$range]
+}
+close $listing
+
 # Take the earliest early and the latest late arrival, as the skew across both levels is counted
 set earliest [tcl::mathfunc::min {*}[lmap range [dict values $arrivals] {lindex $range 0}]]
 set latest [tcl::mathfunc::max {*}[lmap range [dict values $arrivals] {lindex $range 1}]]
@@ -54,7 +62,13 @@ if {$skew > $skew_limit} {
     lappend misses "skew $skew ps over $skew_limit ps"
 }
 set report [open $build_dir/reports/clock_$corner.rpt w]
-puts $report [format "clock pins %d, arrivals %.1f to %.1f ps, skew %.1f ps" [dict size $arrivals] $earliest $latest $skew]
+# Note the clock port's own arrival, which the port driver of the constraints gives and the top replaces by its wire
+with_output_to_variable text {report_arrival -digits 3 [get_ports clk]}
+if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> port_early port_late]} {
+    error "clock: no arrival at the clock port"
+}
+puts $report [format "clock pins %d, arrivals %.1f to %.1f ps, skew %.1f ps, port %.1f to %.1f ps" \
+    [dict size $arrivals] $earliest $latest $skew $port_early $port_late]
 puts [format "clock: %s insertion delay %.1f ps (limit %.0f), skew %.1f ps (limit %.0f) over %d clock pins" \
     $corner $latest $insertion_limit $skew $skew_limit [dict size $arrivals]]
 

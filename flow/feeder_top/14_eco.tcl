@@ -4,6 +4,8 @@ source flow/feeder_top/settings.tcl
 source flow/common/stage.tcl
 source flow/feeder_top/stage.tcl
 source tools/layout_eco.tcl
+source flow/decode_part/clock.tcl
+source flow/feeder_top/clock.tcl
 
 # Time the slow and the fast corner together
 set ::clock_tree_built 1
@@ -26,6 +28,13 @@ foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/13_route_detail.spef
 }
 report_corners extracted {SS FF}
+
+# Report the clock arrivals without derates, then constrain again for the repairs
+unset_timing_derate
+report_balance extracted {SS FF}
+write_clock_arrivals extracted {SS FF}
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # Find the nets that the router left with a violation
 set report [open $build_dir/reports/route_drc.rpt]

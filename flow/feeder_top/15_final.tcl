@@ -37,4 +37,5 @@ report_design_area >> $report
 report_corners final {SS FF}
 unset_timing_derate
 report_balance final {SS FF}
+write_clock_arrivals final {SS FF}
 report_design_area

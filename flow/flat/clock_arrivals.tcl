@@ -51,4 +51,22 @@ foreach entry $pins {
 }
 puts $report "# end [llength $pins] pins"
 close $report
+
+# Write the arrival at each partition's clock pin, taken at the first cell input behind it, beside the report
+# These are no register pins, so they stay out of the report that the skew is judged on.
+set listing [open [file rootname $::env(FLAT_REPORT)]_pins.txt w]
+puts $listing "# partition clock pins corner $corner mode $mode derates none unit [sta::unit_scale time]"
+foreach instance $instances {
+    set loads [get_pins -of_objects [get_nets $instance/clk] -filter "direction == input && is_hierarchical == false"]
+    if {[llength $loads] != 1} {
+        error "flat: $instance/clk drives [llength $loads] cell inputs, not one"
+    }
+    with_output_to_variable text {report_arrival -digits 3 [lindex $loads 0]}
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "flat: no arrival at [get_full_name [lindex $loads 0]]"
+    }
+    puts $listing [format "%s/clk %s %.3f %.3f" $instance [get_full_name [lindex $loads 0]] [expr {$early - $edge}] [expr {$late - $edge}]]
+}
+close $listing
 puts "flat: [llength $pins] clock pins in $::env(FLAT_REPORT), $missing without an arrival"
