@@ -23,11 +23,11 @@ TOP_PART_VIEWS := $(PART_BUILD)/$(PART)_slow.lib $(PART_BUILD)/$(PART)_typical.l
 TOP_PART_CLOCK := $(PART_BUILD)/reports/clock_SS.rpt $(PART_BUILD)/reports/clock_FF.rpt
 top_input_8_cts := $(TOP_BUILD)/6_stitch.odb $(TOP_PART_VIEWS) $(TOP_PART_CLOCK)
 top_input_9_repair := $(TOP_BUILD)/8_cts.odb $(TOP_PART_VIEWS)
-top_input_10_hold := $(TOP_BUILD)/9_repair.odb $(TOP_PART_VIEWS)
+top_input_10_hold := $(TOP_BUILD)/9_repair.odb $(TOP_PART_VIEWS) $(TOP_PART_CLOCK)
 top_input_11_hold_shift := $(TOP_BUILD)/10_hold.odb $(TOP_PART_VIEWS)
 top_input_12_route_global := $(TOP_BUILD)/11_hold_shift.odb $(TOP_PART_VIEWS)
 top_input_13_route_detail := $(TOP_BUILD)/12_route_global.odb $(TOP_PART_VIEWS)
-top_input_14_eco := $(TOP_BUILD)/13_route_detail.odb $(TOP_PART_VIEWS)
+top_input_14_eco := $(TOP_BUILD)/13_route_detail.odb $(TOP_PART_VIEWS) $(TOP_PART_CLOCK)
 top_input_15_final := $(TOP_BUILD)/14_eco.odb $(TOP_PART_VIEWS) $(TOP_PART_CLOCK)
 
 # Scripts that a stage sources beside its own, settings and the common ones
@@ -36,11 +36,11 @@ TOP_CLOCK_TCL := $(TOP_STAGE_TCL) flow/$(TOP)/clock.tcl flow/$(PART)/clock.tcl
 top_sources_6_stitch := $(TOP_STAGE_TCL)
 top_sources_8_cts := $(TOP_CLOCK_TCL) flow/$(TOP)/scan_order.tcl
 top_sources_9_repair := $(TOP_STAGE_TCL)
-top_sources_10_hold := $(TOP_STAGE_TCL)
+top_sources_10_hold := $(TOP_CLOCK_TCL)
 top_sources_11_hold_shift := $(TOP_STAGE_TCL)
 top_sources_12_route_global := $(TOP_STAGE_TCL)
 top_sources_13_route_detail := $(TOP_STAGE_TCL)
-top_sources_14_eco := $(TOP_STAGE_TCL) tools/layout_eco.tcl
+top_sources_14_eco := $(TOP_CLOCK_TCL) tools/layout_eco.tcl
 top_sources_15_final := $(TOP_CLOCK_TCL)
 
 TOP_STAGES := 1_floorplan 2_pins 3_grid 4_scan 5_place 6_stitch 8_cts 9_repair 10_hold 11_hold_shift \

@@ -61,13 +61,15 @@ if {$latest > $insertion_limit} {
 if {$skew > $skew_limit} {
     lappend misses "skew $skew ps over $skew_limit ps"
 }
-set report [open $build_dir/reports/clock_$corner.rpt w]
-# Note the clock port's own arrival, which the port driver of the constraints gives and the top replaces by its wire
-with_output_to_variable text {report_arrival -digits 3 [get_ports clk]}
-if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> port_early port_late]} {
-    error "clock: no arrival at the clock port"
+# Note the arrival at the first cell behind the clock port, which the top replaces by its own at the pin
+# The port driver of the constraints puts about 6 ps ahead of it.
+set root_input [lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0]
+lassign [clock_arrival_range $root_input] port_early port_late
+if {$port_late eq ""} {
+    error "clock: no arrival behind the clock port"
 }
-puts $report [format "clock pins %d, arrivals %.1f to %.1f ps, skew %.1f ps, port %.1f to %.1f ps" \
+set report [open $build_dir/reports/clock_$corner.rpt w]
+puts $report [format "clock pins %d, arrivals %.1f to %.1f ps, skew %.1f ps, root input %.1f to %.1f ps" \
     [dict size $arrivals] $earliest $latest $skew $port_early $port_late]
 puts [format "clock: %s insertion delay %.1f ps (limit %.0f), skew %.1f ps (limit %.0f) over %d clock pins" \
     $corner $latest $insertion_limit $skew $skew_limit [dict size $arrivals]]

@@ -62,8 +62,6 @@ order_chains_by_clock scan_in $scan_chains $scan_run FF
 
 # Report the tree, with the port budgets still on the ideal clock until the next stage
 estimate_parasitics -placement
-report_balance tree {SS FF}
-write_clock_arrivals tree {SS FF}
 report_corners tree {SS FF}
 
 save_stage 8_cts

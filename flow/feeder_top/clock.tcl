@@ -6,7 +6,7 @@ proc partition_arrivals {corner} {
     set report [open $path]
     set line [gets $report]
     close $report
-    if {![regexp {arrivals ([-0-9.]+) to ([-0-9.]+) ps, .* port ([-0-9.]+) to ([-0-9.]+) ps} $line \
+    if {![regexp {arrivals ([-0-9.]+) to ([-0-9.]+) ps, .* root input ([-0-9.]+) to ([-0-9.]+) ps} $line \
             -> earliest latest port_early port_late]} {
         error "clock: no arrivals in $path"
     }
