@@ -15,17 +15,6 @@ set_wire_rc -clock -layer M5
 # Bar the cells that no step may use
 set_dont_use $dont_use_cells
 
-# Report the tree on the placement estimate, without derates, then constrain again
-# The tree stage's own session times the new clock nets by the tree
-# builder's model, which read 27 ps later than the routed tree at SS (run
-# clock-correlation), so the tree is judged here, in a session of its own.
-estimate_parasitics -placement
-unset_timing_derate
-report_balance placed {SS FF}
-write_clock_arrivals placed {SS FF}
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
 # Repair hold at both corners, keeping setup
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
@@ -40,3 +29,13 @@ estimate_parasitics -placement
 report_corners hold {SS FF}
 
 save_stage 10_hold
+
+# Report the tree on the placement estimate, without derates, once the stage is saved
+# The tree stage's own session times the new clock nets by the tree
+# builder's model, which read 27 ps later than the routed tree at SS (run
+# clock-correlation), so the tree is judged here, in a session of its own.
+estimate_parasitics -placement
+unset_timing_derate
+report_balance placed {SS FF}
+write_clock_arrivals placed {SS FF}
+
