@@ -225,14 +225,28 @@ hold at FF (run clock-trunk-attempts). The routed trunk cost about 0.25 ps a
 micron, so its insertion came 35 ps later than the builder's tree. The tree
 builder's tree therefore stays.
 
-The builder can still leave one gated branch behind the rest. In the first
-build of release 1.1 the 532 registers of the line chain's pipeline came
-37 ps after every other top register, behind a ``BUFx4f`` and an ``ICGx3``
-with edges of 58 and 62 ps. After the tree is built, every clock cell whose
-registers all lie more than 10 ps after the 99th percentile of the top's
-register arrivals is sized up once (to ``BUFx12f`` or ``ICGx8DC``), which
-brought that build's skew at the tree stage from 91.8 to 63.2 ps at SS
-(run release-1.1).
+Global placement sees no clock nets, so it leaves each clock gate where its
+enable pulls it. At release 1.1, 150 of the 262 gates stood more than 30 um
+from their registers, and the gate of the line chain's 532 pipeline
+registers 118 um from theirs, so the tree ran out to the gate and back and
+that branch came last. Before the tree is built, every gate whose registers
+span more than 50 um is given copies, one for each part of a median split
+of its registers by position, with the same clock, enable and test enable,
+and each gate is placed at its registers' centre, inside their fence where
+they share one. The tree builder's own gate copies follow. On the first
+build with this placement the skew through both levels fell from 98.8 to
+80.3 ps at SS and from 84.9 to 65.0 ps at FF, and the insertion delay from
+543.3 to 531.7 ps, all read on the sign-off's parasitics (run
+clock-correlation).
+
+The flow's clock figures are the sign-off's. Every routed layout is
+extracted as the sign-off extracts it, and skew is counted from the earliest
+early to the latest late arrival, without derates. The ECO and the final
+stage agree with the flat run on the sign-off's parasitics within 3 ps at
+every partition clock pin and at the earliest and latest register of every
+clock gate (own check ``clock-correlation``). The placed tree's estimate
+lies up to 18 ps from the routed tree's (run clock-correlation), so the
+tree is judged after routing.
 
 Budgets
 -------

@@ -472,3 +472,14 @@ macros included.
      - DRC and LVS pass
      - 239,314 and 18,580 (dies)
      - 85.2% of the L, 54.6%
+   * - clock-correlation
+     - 2026-12-24
+     - both
+     - release 1.1 layout read on four extractions; then the correlated flow with clock gates placed among their registers, make signoff: SIGNOFF PASS at both levels, every own check passed, not recorded; skew 80.3 ps SS, 65.0 ps FF, insertion 531.7 ps
+     - +19.6 top
+     - 0
+     - +7.4 at FF (flat)
+     - n/a
+     - DRC and LVS pass
+     - 239,314 and 18,580 (dies)
+     - 85.2% of the L, 54.6%

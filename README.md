@@ -27,8 +27,16 @@ every own check passed (run release-1.1, recorded in runs/signoff.csv).
 `make handoff` then built every hand-off view and read each one back.
 Release 1.0 is commit `7d4df9e` (run release-1.0). The release notes
 (doc/releases.rst) give what each release signs off and leaves open. The
-figures below come from run release-1.1 unless another run is named
-(records in runs/). Later commits change documents and records only.
+table below gives release 1.1's figures unless another run is named.
+
+Main is ahead of release 1.1. Its flow extracts every routed layout as the
+sign-off does, and places each clock gate among its registers before the
+tree (run clock-correlation). A `make signoff` of commit `ffb9530` (whose
+layout the later commits leave unchanged) gave SIGNOFF PASS at both levels
+with every own check passing: skew through both levels 80.3 ps at SS and
+65.0 ps at FF, insertion 531.7 ps, flat setup +19.6 ps and hold +7.4 ps.
+That run was not recorded, and no release has been made from main: release
+1.2 needs a whole `make signoff` and `make handoff` in a fresh clone.
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
@@ -71,12 +79,12 @@ release notes.
 
 Open: nothing stands in a pending list. These are known weaknesses:
 
-- The skew through both levels is 98.8 ps at SS, 1.2 ps inside its limit,
-  and 84.9 ps at FF. Its latest registers are the line chain's pipeline,
-  whose gated branch comes about 28 ps after the partitions' latest
-  registers on the extracted wires. Four designed clock trunks were tried,
-  and none passed sign-off (run clock-trunk-attempts).
-- The flat hold slack is +2.3 ps at FF, with the 8 ps uncertainty kept.
+- Release 1.1 signs off a skew through both levels of 98.8 ps at SS, 1.2 ps
+  inside its limit, and a flat hold slack of +2.3 ps at FF. Main brings
+  these to 80.3 ps and +7.4 ps (run clock-correlation), but no release
+  has been made from it yet.
+- The placed tree's estimate lies up to 18 ps from the routed tree's at the
+  clock gates (run clock-correlation), so the tree is judged after routing.
 - Four sign-off mutants survive at each level, each listed with its reason in
   doc/verification.rst. One of the partition's is proved equal to the design
   where the partition stands in the top, and one is caught by the run
