@@ -170,6 +170,40 @@ each clock gate lie 18.3 ps before to 13.9 ps after the routed tree's at
 SS, and 17.0 ps before to 9.9 ps after at FF; the partition pins lie 8.9 to
 1.9 ps early. The largest misses are the gather units'
 branches: link 3's gates read 17.7 ps early and link 7's copies 14.0 ps
-late. Their cause was not traced further. A single wire resistance and
-capacitance for clock nets (OpenROAD's estimate model, 8 to 12 ohm per um)
-spread the misses wider, so the router's estimate stays.
+late. A single wire resistance and capacitance for clock nets (OpenROAD's
+estimate model, 8 to 12 ohm per um) spread the misses wider, so the router's
+estimate stays.
+
+The clock paths to ``u_writer.g_link[3].u_link/g_slot[0].g_beat[1].beat_value[18]``
+(18.3 ps early) and ``u_writer.g_link[7].u_link/g_slot[0].g_beat[3].beat_value[46]``
+(13.9 ps late) were then reported stage by stage at SS, on the placed tree
+with the placement estimate (the hold stage's database) and on the final
+layout with the sign-off's SPEF, with each clock net's wire capacitance and
+the router's wires read from the final DEF:
+
+- Link 3's path misses 17.3 ps on its wires and 1.0 ps in its cells. One
+  net, ``clknet_13_19_0_clk``, gives 6.4 ps: the router takes 33 of its
+  145 um down to M3 to M5 and changes layer 86 times, so it has 3,179 ohm and
+  21.5 fF routed (22 ohm and 0.148 fF per routed um), against 18.6 fF
+  estimated on 129 um of half perimeter. Six trunk nets give 0.9 to 2.3 ps
+  each. The four of them read from the DEF run 92 to 99% of their length on
+  M6 and M7, and their routed capacitance lies within 8% of the estimate
+  (16.5 against 16.2 fF on ``clknet_1_0_0_clk``, with 1,662 ohm on 118 um),
+  but their wire delay is 13 to 26% longer, so the estimate prices their
+  resistance, cuts included, below the routed wire's.
+- Link 7's path misses -4.7 ps on its wires and -9.4 ps in its cells. Its
+  branch nets lie on M6 and M7 with about 0.11 fF per um
+  (``clknet_9_9_0_clk``: 11.1 fF and 1,435 ohm on 103 um), against an
+  estimate of 0.14 to 0.16 fF per um between pins (16.1 fF), so its buffers
+  drive less load than estimated and switch sooner.
+
+The cause is therefore the estimate's single price per um for every clock
+net, where the routed nets range from 0.107 fF and 14 ohm per um (M6 and M7,
+few cuts) to 0.148 fF and 22 ohm per um (down to M3, many cuts). The
+placement can't know which layers the router will give each net. The
+router's estimate at global route (``estimate_parasitics -global_routing``
+on the global-route stage's database) was worse, not better: 67 ps late at
+SS on the median clock gate (42 to 92 ps) and 53 ps at FF. So the tree is
+judged on the routed layout, by the ECO's and the final stage's listings,
+which the own check holds within 3 ps, and the 10 ps aim for the estimate
+stays unmet.
