@@ -7,10 +7,10 @@ L-shaped, so that the NPU tensor buffer can take its northeast corner, and it
 is delivered as the views that ``make handoff`` writes to ``build/handoff``.
 These notes are for you if you place it. The ports and protocols are given in
 the feeder interface page, and the floorplan, clocking and budgets in the
-plan. Unless a figure names another run, it comes from run handoff-fences
-(the run record of that name), on the routed layouts of runs
-route-top-fences and route-part-north-row-cut, which passed their sign-off
-runs.
+plan. The figures of this page come from release 1.2 (commit ``a968ab6``,
+run release-1.2): its ``make handoff`` built the views from the layouts
+that its ``make signoff`` signed off. A figure that names another run comes
+from that run's record.
 
 Outline
 -------
@@ -87,25 +87,26 @@ the middle channel and spreads east and west along the middle line. The
 specification limits the insertion delay to 595 ps at every register and
 SRAM clock pin through both levels, so that the tensor port's registers can
 be matched to the NPU's tree. Match your tree to the arrivals at those port
-registers, which the flat extracted run on the hand-off views of release 1.1
-(commit ``2479bb3``, run release-1.1) gives as follows, without derates:
+registers. The flat extracted run on the hand-off views of release 1.2
+(commit ``a968ab6``, run release-1.2) gives them as follows, without
+derates:
 
 ==========================================  =================  =================
 Pins                                        SS                 FF
 ==========================================  =================  =================
-tensor and completion port registers (562)  458.6 to 499.3 ps  300.7 to 335.4 ps
-every register and SRAM clock pin (49,137)  up to 522.1 ps     up to 357.0 ps
-spread across both levels                   86.7 ps            73.3 ps
-spread inside a partition                   at most 53 ps      at most 30 ps
+tensor and completion port registers (560)  478.6 to 526.0 ps  317.4 to 354.9 ps
+every register and SRAM clock pin (49,137)  up to 531.7 ps     up to 359.5 ps
+spread across both levels                   80.3 ps            65.0 ps
+spread inside a partition                   at most 52 ps      at most 30 ps
 ==========================================  =================  =================
 
-The latest arrival at the tensor port registers is 499.3 ps at SS and
-335.4 ps at FF. The own clock arrival check on the parasitics that the
-sign-off runs extract from the same layouts read an insertion delay of
-543.3 ps and a spread of 98.8 ps at SS, and 84.9 ps at FF (run
-release-1.1). The two runs
-extract the same layout differently, so allow for about 15 ps between them.
-The per-pin table is the hand-off view ``clock_arrivals.tsv``.
+The latest arrival at the tensor port registers is 526.0 ps at SS and
+354.9 ps at FF. The port registers are the 560 registers that drive the
+559 ``tbuf_*`` and ``cpl_*`` outputs. The hand-off parasitics are the
+sign-off's extraction of the same layouts, net for net, so these are also
+the arrivals that the sign-off and the own clock arrival check read: there
+is no allowance to make between the views. The per-pin table is the
+hand-off view ``clock_arrivals.tsv``.
 
 Each timing model carries its clock insertion as clock tree path arcs on
 ``clk``, so a tree builder that reads them balances the block. At the
@@ -114,13 +115,14 @@ smallest input slew the models give:
 ===============  =================  =================  =================
 Model            SS                 TT                 FF
 ===============  =================  =================  =================
-``feeder_top``   422.0 to 537.9 ps  329.8 to 432.8 ps  277.9 to 375.8 ps
-``decode_part``  188.8 to 246.5 ps  142.9 to 180.8 ps  116.8 to 145.4 ps
+``feeder_top``   436.9 to 516.0 ps  341.8 to 407.6 ps  288.2 to 352.7 ps
+``decode_part``  188.1 to 231.5 ps  142.6 to 173.8 ps  116.7 to 141.2 ps
 ===============  =================  =================  =================
 
 These are rising-edge figures. The partition's count from its own clock pin,
-which the top's tree reaches about 280 ps after the feeder's clock pin (the
-plan's share).
+which the top's tree reaches 259.1 to 282.1 ps after the feeder's clock pin
+at SS and 175.4 to 195.3 ps at FF (the final stage's listing, run
+release-1.2).
 
 Port budgets
 ------------
@@ -150,7 +152,7 @@ The feeder's power mesh is on M8 and M9. On M8, pairs of 1.6 um straps
 repeat every 10.8 um. On M9, 1.6 um straps of ``VDD`` and ``VSS`` alternate
 2.7 um apart, so each rail has a strap every 5.4 um, and these M9 straps
 are the supply pins of the abstract, none of them in the notch. The
-abstract of release 1.1 has 240 M9 straps, 120 of each rail.
+abstract of release 1.2 has 240 M9 straps, 120 of each rail.
 
 The specification allows 3% of static IR drop per rail, and in a hierarchy
 the drops of the levels add. The feeder's 3% is split as 0.5% in the
@@ -158,8 +160,8 @@ partition and 2.5% at the top, both measured from the bump pads below. The
 drop in your grid from the supply to those pads is outside the feeder's
 budget, so you must hold it to what your chip's limit leaves after the
 feeder's 3%. Sign-off measured 0.38% on ``VDD`` and 0.28% on ``VSS`` in the
-partition (signoff-part-south-row), and 1.43% on ``VDD`` and 1.92% on
-``VSS`` at the top with the bump plan below (run ir-top-grid).
+partition, and 1.43% on ``VDD`` and 1.93% on ``VSS`` at the top with the
+bump plan below (run release-1.2; the plan comes from run ir-top-grid).
 
 Bump plan
 ~~~~~~~~~
@@ -255,7 +257,7 @@ flop has only an inverted output, so a chain inverts once for each scan flop,
 and the port registers do not invert. Hold ``scan_en`` at 0 in mission mode.
 The lengths below were traced through the final netlists of both levels by
 the scan shift check, which also shifted a pattern through every chain
-(run route-top-fences).
+(run release-1.2).
 
 .. list-table::
    :header-rows: 1
@@ -266,21 +268,21 @@ the scan shift check, which also shifted a pattern through every chain
      - Inverting
    * - 0
      - top scan flops
-     - 2,743
+     - 2,727
      - yes
    * - 1 to 6
      - top scan flops
-     - 2,751
+     - 2,735
      - yes
    * - 7
      - top scan flops
-     - 2,752
+     - 2,736
      - no
-   * - 8i+8, 8i+10, 8i+13
+   * - 8i+8
      - 422 scan flops and 2 port registers
      - 424
      - no
-   * - 8i+9, 8i+11, 8i+12, 8i+14, 8i+15
+   * - 8i+9 to 8i+15
      - 423 scan flops and 2 port registers
      - 425
      - yes
@@ -366,9 +368,10 @@ Note these limits of the views and of what was read back:
   (compared on the partition's SS model in handoff-views, an earlier run).
 * ASAP7 has one set of extraction rules, so the three parasitics files of a
   level come from the same extraction.
-* No router was run against the abstracts, the GDS files had no DRC or LVS
-  in handoff-fences (sign-off ran those on the same layouts and passed), and
-  the netlists were not simulated there.
+* No router was run against the abstracts, the GDS files of ``make
+  handoff`` had no DRC or LVS of their own (in release-1.2 the sign-off ran
+  those on the same layouts and passed), and the hand-off netlists were not
+  simulated.
 * The models were not compared with a flat timing run. Sign-off does not
   judge a block's model against its layout either.
 * The abstracts carry no antenna values.

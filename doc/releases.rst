@@ -8,6 +8,82 @@ hand-off views with ``make handoff``. Its figures are recorded in runs/ under
 the run's name and in runs/signoff.csv. A tag may mark the commit, but these
 notes and the README name the commit itself.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``a968ab6``, built by run release-1.2 (``make signoff
+CPUS=0-14 SIGNOFF_FLAGS=--record`` and then ``make handoff CPUS=0-14`` in a
+new clone made at that commit, with nothing changed between them). Later
+commits change documents and records only.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every extraction of the flow (the ECO, the final stage, the partition's
+  timing views and clock report, the top's hand-off views) is OpenROAD's on
+  a DEF of the layout with each cut's resistance in ohms, as the sign-off
+  extracts. The hand-off SPEF files of both levels are the sign-off's, net
+  for net, so the hand-off views give the arrivals that sign off (run
+  clock-correlation).
+- The flow's clock reports count from the earliest early to the latest late
+  arrival, and the partition's report gives its arrivals from the input of
+  its root buffer. The hold stage (placed tree), the ECO and the final stage
+  list the arrival at every partition clock pin and top register, and a new
+  own check, ``clock-correlation``, holds the ECO's and the final stage's
+  listings within 3 ps of the flat run on the sign-off's parasitics.
+- Each top clock gate is placed at the centre of its registers, and a gate
+  whose registers span more than 50 um is copied, one copy for each region
+  found by splitting its registers at the median (514 copies of 262
+  gates; the sign-off's equivalence check proves them). The sizing of late
+  gated branches at the tree stage is removed.
+
+Signed off
+~~~~~~~~~~
+
+Both levels gave SIGNOFF PASS (``decode_part`` 28 checks, ``feeder_top``
+29 checks) and every own check passed.
+
+======================================  =====================  =====================
+Figure                                  Release 1.2            Release 1.1
+======================================  =====================  =====================
+top setup and hold slack                +19.9 ps, +10.6 ps     +19.2 ps, +2.3 ps
+partition setup and hold slack          +159.1 ps, +9.5 ps     +164.5 ps, +9.3 ps
+flat setup and hold slack               +19.6 ps, +7.4 ps      +19.1 ps, +2.3 ps
+insertion through both levels, SS       531.7 ps               543.3 ps
+skew through both levels, SS and FF     80.3 ps, 65.0 ps       98.8 ps, 84.9 ps
+partition skew                          52 ps                  52 ps
+latest tensor port register, SS and FF  526.0 ps, 354.9 ps     not given on the
+                                        (sign-off's and        sign-off's
+                                        hand-off parasitics)   parasitics
+top clock slew, TT                      54.3 ps                40.0 ps
+static drop, top, pads                  1.43% VDD, 1.93% VSS   1.43% VDD, 1.92% VSS
+static drop, partition                  0.38% VDD, 0.28% VSS   0.38% VDD, 0.28% VSS
+hold buffers, top and partition         3.09%, 2.97%           3.55%, 2.95%
+SLVT share                              7.8% of cells          7.3% of cells
+mutants, top                            93% (control 90%)      93% (control 90%)
+mutants, partition                      90% (control 95%)      90% (control 95%)
+throughput                              481.1                  481.1
+======================================  =====================  =====================
+
+The one-point drop model was not run on the release 1.2 layout.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- The placed tree's estimate lies 18.5 ps before to 14.7 ps after the routed
+  tree at SS, gate by gate (aim 10 ps). The cause is the estimate's single
+  wire price for every clock net, where the router gives clock nets from
+  0.107 fF and 14 ohm per um to 0.148 fF and 22 ohm per um (run
+  clock-correlation). The tree is judged on the routed layout instead.
+- The top's clock slew at TT rose to 54.3 ps (limit 60 ps), at the tensor
+  writer's completion record registers (``record_mid``), whose branch was
+  not traced.
+- Four sign-off mutants survive at each level. One is proved equal to the
+  design, one is caught by the run ``switch``, which sign-off does not run,
+  and the reasons of the rest rest on reading (doc/verification.rst).
+- The drop rests on the bump plan of the integration notes. Other bump
+  sites need the drop checked again.
+
 Release 1.1
 -----------
 

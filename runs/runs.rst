@@ -483,3 +483,14 @@ macros included.
      - DRC and LVS pass
      - 239,314 and 18,580 (dies)
      - 85.2% of the L, 54.6%
+   * - release-1.2
+     - 2026-12-24
+     - both
+     - make signoff in a new clone of a968ab6, then make handoff: SIGNOFF PASS at both levels, every own check passed, recorded; skew 80.3 ps SS, 65.0 ps FF, insertion 531.7 ps
+     - +19.9 top, +159.1 partition, +19.6 flat
+     - 0
+     - +10.6 top, +7.4 flat, at FF
+     - n/a
+     - DRC and LVS pass
+     - 239,314 and 18,580 (dies)
+     - 85.2% of the L, 54.6%

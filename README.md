@@ -10,7 +10,7 @@ SRAM macros, and the `feeder_top` logic that schedules segments to them and
 gathers their output.
 
 ![Routed top: eight partitions around the middle channel, the notch at the
-northeast (run release-1.1)](runs/feeder_top.png)
+northeast (run release-1.2)](runs/feeder_top.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the ports and
 protocols (doc/interface.rst), the partition and top units
@@ -21,48 +21,49 @@ chip team. Runs are recorded in runs/.
 
 ## Status
 
-Release 1.1 is commit `2479bb3`, and both levels are signed off at it.
-`make signoff` gave SIGNOFF PASS for `decode_part` and `feeder_top`, and
-every own check passed (run release-1.1, recorded in runs/signoff.csv).
-`make handoff` then built every hand-off view and read each one back.
-Release 1.0 is commit `7d4df9e` (run release-1.0). The release notes
-(doc/releases.rst) give what each release signs off and leaves open. The
-table below gives release 1.1's figures unless another run is named.
+Release 1.2 is commit `a968ab6`, and both levels are signed off at it.
+`make signoff` in a new clone of that commit gave SIGNOFF PASS for
+`decode_part` and `feeder_top`, and every own check passed (run
+release-1.2, recorded in runs/signoff.csv). `make handoff` then built every
+hand-off view in the same build folder and read each one back. The figures
+on this page come from commit `a968ab6` and its release run unless another
+run is named; later commits change documents and records only. Release 1.1
+is commit `2479bb3` (run release-1.1) and release 1.0 is commit `7d4df9e`
+(run release-1.0). The release notes (doc/releases.rst) give what each
+release signs off and leaves open.
 
-Main is ahead of release 1.1. Its flow extracts every routed layout as the
-sign-off does, and places each clock gate among its registers before the
-tree (run clock-correlation). A `make signoff` of commit `ffb9530` (whose
-layout the later commits leave unchanged) gave SIGNOFF PASS at both levels
-with every own check passing: skew through both levels 80.3 ps at SS and
-65.0 ps at FF, insertion 531.7 ps, flat setup +19.6 ps and hold +7.4 ps.
-That run was not recorded, and no release has been made from main: release
-1.2 needs a whole `make signoff` and `make handoff` in a fresh clone.
+Since release 1.2 the flow extracts every routed layout as the sign-off
+does, so the flow's clock listings, the hand-off views and the sign-off
+give the same arrivals (within 0.6 ps at the partition clock pins and
+0.0 ps at the top's clock gates, own check clock_correlation), and each top
+clock gate stands among its registers, with copies for registers spread
+wider than 50 um (run clock-correlation).
 
 The partition is a south row of facing RAM pairs in an outline of
 113.184 x 164.160 um. The top is an L in a box of 648.864 x 368.820 um. Its
 power mesh has M9 straps every 5.4 um for each rail over bumps that sit on
 M8 straps of their rail (run ir-top-grid), and its clock tree is the tree
 builder's, with the gather units' clock buffers inside their fences (run
-route-top-fences) and a late gated branch sized up at the tree stage.
+route-top-fences) and each clock gate placed among its registers.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clock, mode `func` | 1.111 ns at SS and FF | partition +164.5 ps setup, +9.3 ps hold; top +19.2 ps setup, +2.3 ps hold (sign-off, every mode and corner); flat +19.1 ps setup, +2.3 ps hold across both levels | release-1.1 |
+| clock, mode `func` | 1.111 ns at SS and FF | partition +159.1 ps setup, +9.5 ps hold; top +19.9 ps setup, +10.6 ps hold (sign-off, every mode and corner); flat +19.6 ps setup, +7.4 ps hold across both levels | release-1.2 |
 | throughput | at least 475 symbols per kcycle per decoder | 481.1 | sign-off bench run `workload` |
 | sparse blocks | bounded by the tensor port | 151.4 symbols per kcycle per decoder | sign-off bench run `sparse` |
 | context switch | at most 9 cycles | at most 3 cycles to never-run (99) and resumed (89) segments | `make switch-check` (run `switch`) |
-| decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 14,116 + 47,445 = 160,373 cells | release-1.1 synthesis |
+| decoders | 6 to 8, total nearest 208,000 cells | 8; 8 x 14,116 + 47,445 = 160,373 cells | release-1.2 synthesis |
 | partition utilization | 54% | 54.6% routed | own check utilization |
-| partition aspect, die | within 1.5:1; at most 18,700 um2 | 113.184 x 164.160 um, 1.450:1, 18,580 um2 | release-1.1 |
-| top box | 1.7 to 1.8:1, channels at most 12 um, at most 249,400 um2 | 648.9 x 368.8 um, 1.759:1, 239,314 um2, channels 11.7 and 11.9 um; 85.2% of the L in use | release-1.1 |
-| insertion and skew through both levels | 595 ps; 100 ps | 543.3 ps at SS; 98.8 ps at SS and 84.9 ps at FF, the same in mode `shift`; latest tensor port register 499.3 ps at SS (hand-off table) | own check clock_arrivals |
-| partition skew, lookup macro gap | 80 ps; 15 ps | 52 ps in the flat run; 6.1 and 7.2 ps at SS | own check clock_arrivals; route-part-north-row-cut |
-| clock slew at TT | 60 ps | within the limit at every clock pin of both levels (40.0 ps at the top) | sign-off clocks check |
-| hold buffers | under 10% (partition), 8% (top) | 2.95% in the partition; 3.55% at the top | own check hold_share |
-| SLVT share | at most 28% of cells | 7.3% of both levels' final cells | own check vt_share |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 1.43% VDD, 1.92% VSS with the bump plan of the integration notes, 2.04% and 2.30% with one point a bump (run ir-top-grid) | sign-off ir check |
+| partition aspect, die | within 1.5:1; at most 18,700 um2 | 113.184 x 164.160 um, 1.450:1, 18,580 um2 | release-1.2 |
+| top box | 1.7 to 1.8:1, channels at most 12 um, at most 249,400 um2 | 648.9 x 368.8 um, 1.759:1, 239,314 um2, channels 11.7 and 11.9 um; 85.2% of the L in use | release-1.2 |
+| insertion and skew through both levels | 595 ps; 100 ps | 531.7 ps at SS; 80.3 ps at SS and 65.0 ps at FF, the same in mode `shift`; latest tensor port register 526.0 ps at SS, the same in the hand-off table | own check clock_arrivals, release-1.2 |
+| partition skew, lookup macro gap | 80 ps; 15 ps | 52 ps in the flat run; 6.1 and 7.2 ps at SS | own check clock_arrivals, release-1.2; route-part-north-row-cut |
+| clock slew at TT | 60 ps | within the limit at every clock pin of both levels (54.3 ps at the top, 29.4 ps in the partition) | sign-off clocks check, release-1.2 |
+| hold buffers | under 10% (partition), 8% (top) | 2.97% in the partition; 3.09% at the top | own check hold_share, release-1.2 |
+| SLVT share | at most 28% of cells | 7.8% of both levels' final cells | own check vt_share, release-1.2 |
+| static IR drop | 0.5% partition, 2.5% top | partition 0.38% VDD, 0.28% VSS; top 1.43% VDD, 1.93% VSS with the bump plan of the integration notes (release-1.2); 2.04% and 2.30% with one point a bump (run ir-top-grid) | sign-off ir check |
 | slew, load, DRC, LVS | none over, clean | none over; DRC and LVS pass at both levels | sign-off electrical, drc and lvs checks |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 93% and 90% | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%, top 93% and 90% | sign-off mutants, release-1.2 |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off coverage |
 | scan | 8 chains a partition, 8 at the top | 72 chains, each shifted through the final netlists | own check scan_shift |
 | cells that drive nothing | none but those listed with a reason | 17 full adder carries at the top, 128 listed outputs in the partition | own check unloaded_outputs |
@@ -79,12 +80,14 @@ release notes.
 
 Open: nothing stands in a pending list. These are known weaknesses:
 
-- Release 1.1 signs off a skew through both levels of 98.8 ps at SS, 1.2 ps
-  inside its limit, and a flat hold slack of +2.3 ps at FF. Main brings
-  these to 80.3 ps and +7.4 ps (run clock-correlation), but no release
-  has been made from it yet.
-- The placed tree's estimate lies up to 18 ps from the routed tree's at the
-  clock gates (run clock-correlation), so the tree is judged after routing.
+- The placed tree's estimate lies 18.5 ps before to 14.7 ps after the
+  routed tree at SS, gate by gate (aim 10 ps), because it prices every
+  clock net alike while the router lays them on layers of different
+  resistance and capacitance (run clock-correlation). The tree is judged on
+  the routed layout, where the flow's listings agree with the sign-off's.
+- The top's clock slew at TT is 54.3 ps against a limit of 60 ps (40.0 ps at
+  release 1.1), at the tensor writer's completion record registers; that
+  branch was not traced (run release-1.2).
 - Four sign-off mutants survive at each level, each listed with its reason in
   doc/verification.rst. One of the partition's is proved equal to the design
   where the partition stands in the top, and one is caught by the run
