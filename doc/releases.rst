@@ -76,8 +76,10 @@ Open at release 1.2
   0.107 fF and 14 ohm per um to 0.148 fF and 22 ohm per um (run
   clock-correlation). The tree is judged on the routed layout instead.
 - The top's clock slew at TT rose to 54.3 ps (limit 60 ps), at the tensor
-  writer's completion record registers (``record_mid``), whose branch was
-  not traced.
+  writer's completion record registers (``record_mid``), behind a copy of
+  their clock gate that the tree builder made, an ``ICGx1`` that drives its
+  three registers directly (run release-1.2). A larger gate for such copies
+  was not tried.
 - Four sign-off mutants survive at each level. One is proved equal to the
   design, one is caught by the run ``switch``, which sign-off does not run,
   and the reasons of the rest rest on reading (doc/verification.rst).

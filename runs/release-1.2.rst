@@ -39,8 +39,13 @@ synthesized cells     14,116                   47,445                   47,445
 The partition's setup slack fell from +164.5 to +159.1 ps because its ECO
 now repairs on the sign-off's extraction; its layout is otherwise built by
 the same scripts. The top's clock slew rose from 40.0 to 54.3 ps at TT,
-at ``u_writer.record_mid[1][28]``, within the limit of 60 ps. That pin's
-branch was not traced in this run.
+at ``u_writer.record_mid[1][28]``, within the limit of 60 ps. Its clock path,
+reported after the run at TT on the sign-off's parasitics, ends in
+``clone_3_u_writer_g_record_mid_u_mid_gate_u_cell_region12``, a copy of the
+completion record stage's clock gate that the tree builder made from one of
+the region copies. It is an ``ICGx1``, the smallest gate, and drives its
+three registers directly (6.2 fF), which gives 51.5 ps of slew at their
+clock pins in that report. A larger gate for such copies was not tried.
 
 The own checks of the same run::
 

@@ -86,8 +86,10 @@ Open: nothing stands in a pending list. These are known weaknesses:
   resistance and capacitance (run clock-correlation). The tree is judged on
   the routed layout, where the flow's listings agree with the sign-off's.
 - The top's clock slew at TT is 54.3 ps against a limit of 60 ps (40.0 ps at
-  release 1.1), at the tensor writer's completion record registers; that
-  branch was not traced (run release-1.2).
+  release 1.1), at the tensor writer's completion record registers, behind
+  a copy of their clock gate that the tree builder made, the smallest gate
+  cell driving its registers directly (run release-1.2). A larger gate for
+  such copies was not tried.
 - Four sign-off mutants survive at each level, each listed with its reason in
   doc/verification.rst. One of the partition's is proved equal to the design
   where the partition stands in the top, and one is caught by the run
