@@ -287,7 +287,8 @@ the scan shift check, which also shifted a pattern through every chain
      - 425
      - yes
 
-All 49,065 scan flops of both levels lie on a chain.
+All 48,937 scan flops of both levels (21,873 at the top and 3,383 in each
+partition) and the 128 port registers lie on a chain.
 
 Hand-off views
 --------------

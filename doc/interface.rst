@@ -156,9 +156,13 @@ range, and 16 bits when no length qualifies. When some of them lie past the
 data, the miss ends the segment as ``SHORT``, or ``BAD_MARKER`` when the data
 ended at a marker, because no JPEG table has an all-ones code. An AC symbol of
 size 0 other than ZRL (0xF0) ends the block as EOB does, and a ZRL that
-reaches position 64 ends it too. A magnitude size over 11, a ZRL that passes
+reaches position 64 ends it too. The magnitude size is the low four bits of
+the symbol, for DC symbols too. A magnitude size over 11, a ZRL that passes
 position 64 and a coefficient whose run passes position 63 are also
-``BAD_CODE``. A segment that has ended with a decode error but is not yet
+``BAD_CODE``. A magnitude size over 11 is ``BAD_CODE`` as soon as its code
+lies within the data. A run past position 63 is ``BAD_CODE`` only once its
+magnitude bits lie within the data too, and otherwise the segment ends
+``SHORT`` or ``BAD_MARKER``. A segment that has ended with a decode error but is not yet
 closed, and is then aborted by a later descriptor, ends ``ABORTED``. A segment whose MCUs are all decoded ends
 ``OK`` even if it was closed with fewer bytes than its stated length.
 
@@ -297,7 +301,8 @@ free of deadlock:
 
 1. At most ``NUM_DECODERS`` segments are open.
 2. Segments open in descriptor order.
-3. At most 24 described segments are not yet open.
+3. At most 24 described segments are not yet open. A refused descriptor does
+   not count.
 4. A table packet follows only when every segment described before it is
    closed.
 

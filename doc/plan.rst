@@ -122,7 +122,7 @@ M5 tracks (0.432 um), so that mirrored copies stay on the top's tracks.
 Utilization counts cells and macros over the core on the routed partition,
 and the requirements ask for 54%. The 10,082 um2 of the routed partition at
 RTL freeze give 54.3% of this outline, which lies under the 18,700 um2 of the
-sign-off limits. The floorplan check allows at most 54% on the placed
+sign-off limits. The floorplan check allows at most 56% on the placed
 partition, where 9,973 um2 read 53.7%, and global routing ends at 10,066 um2,
 54.2% (run floorplan-part-south-row). With the top's present channels and
 margins the outline gives a top box of about 648.9 by 368.8 um (1.76 to 1).

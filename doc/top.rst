@@ -533,8 +533,8 @@ From (sampled high at an edge)                               To (first sampled h
 last beat of a line on ``beat_valid``                        ``tbuf_valid``           5
 last beat of a line on ``beat_valid``                        its first credit on      6
                                                              ``beat_credit``
-last line of a segment accepted on ``tbuf_*``                ``cpl_valid`` and        10
-                                                             ``finish_valid``
+last line of a segment accepted on ``tbuf_*`` (its           ``cpl_valid`` and        10
+completion beat right behind the line's last beat)           ``finish_valid``
 completion on ``beat_valid`` with no line ahead of it        ``cpl_valid``            8
 ``cpl_valid`` of a partition's completion                    its credit on            2
                                                              ``beat_credit``
