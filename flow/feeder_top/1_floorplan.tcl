@@ -97,12 +97,12 @@ puts [format "floorplan: middle line at y %.3f um, notch from x %.3f um, band %.
 set top_y [expr {$edge_margin + $part_height + $row_gap}]
 set instance 0
 foreach column {0 1 2 3 4} {
-    place_macro -macro_name u_dec$instance -location [list [lindex $column_x $column] $edge_margin] \
+    place_macro -macro_name [partition_instance $instance] -location [list [lindex $column_x $column] $edge_margin] \
         -orientation R0 -exact
     incr instance
 }
 foreach column {0 1 2} {
-    place_macro -macro_name u_dec$instance -location [list [lindex $column_x $column] $top_y] \
+    place_macro -macro_name [partition_instance $instance] -location [list [lindex $column_x $column] $top_y] \
         -orientation MX -exact
     incr instance
 }

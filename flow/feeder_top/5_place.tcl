@@ -25,7 +25,7 @@ set halo_y [expr {round($halo_y * $dbu)}]
 set row_dbu [expr {round(0.27 * $dbu)}]
 set partitions {}
 foreach inst [$block getInsts] {
-    if {[regexp {^u_dec([0-9]+)$} [$inst getName] -> decoder]} {
+    if {[regexp $::partition_pattern [$inst getName] -> decoder]} {
         lappend partitions [list $decoder [$inst getBBox]]
     }
 }
@@ -84,7 +84,7 @@ foreach partition $partitions {
 # partition. The margin's rows above the fences stay open to the buffers of
 # the scan enable, the clock and the repairs: with the fences up to the die's
 # edge, those buffers could stand only in the 12 um gaps between them, and
-# the gap between u_dec6 and u_dec7 became the die's most crowded place.
+# the gap between partitions 6 and 7 became the die's most crowded place.
 set unit_places {
     0 {west far} 1 {west far} 2 {west far}
     5 {north} 6 {north} 7 {north}

@@ -16,6 +16,16 @@ set partition_views {
     FF build/decode_part/decode_part_fast.lib
 }
 
+# Partition instances: u_dec0 to u_dec5, and g_dec6.u_dec6 and g_dec7.u_dec7,
+# which stand in blocks that the RTL builds only for seven or eight decoders
+proc partition_instance {decoder} {
+    if {$decoder < 6} {
+        return u_dec$decoder
+    }
+    return g_dec$decoder.u_dec$decoder
+}
+set partition_pattern {^(?:g_dec[67]\.)?u_dec([0-9]+)$}
+
 # Floorplan
 set edge_margin 4.32
 set north_margin 24.3

@@ -142,6 +142,7 @@ module fetch_unit
     logic [4:0]   line_end;
     logic [4:0]   offset_plus;
     logic         at_end;
+    logic         past_end;
     logic [7:0]   byte0;
     logic [7:0]   byte1;
     logic         byte1_valid;
@@ -153,6 +154,9 @@ module fetch_unit
     assign line_end = last_line ? 5'd16 - {1'b0, active_pad} : 5'd16;
     assign offset_plus = {1'b0, byte_offset} + 5'd1;
     assign at_end = last_line && offset_plus == line_end;
+    // A stuffed pair across a line edge can leave the read position at or past
+    // the end of a closed segment's last line; its data then ends there.
+    assign past_end = last_line && {1'b0, byte_offset} >= line_end;
     assign byte0 = current_line[8*byte_offset +: 8];
     assign byte1 = byte_offset == 4'd15 ? following_line[7:0] : current_line[8*offset_plus[3:0] +: 8];
     assign byte1_valid = byte_offset == 4'd15 ? following_usable : current_usable;
@@ -164,15 +168,18 @@ module fetch_unit
     logic       stuffed;
     logic       push;
     logic       marker_found;
+    logic       retire_end;
     logic [4:0] offset_sum;
 
     assign room = fill <= 7'd56;
-    assign looking = active_valid && current_usable && !marker && room;
+    assign looking = active_valid && current_usable && !marker && room && !past_end;
     assign stuffed = byte0 == 8'hFF;
     assign push = looking && (!stuffed || (!at_end && byte1_valid && byte1 == 8'h00));
     assign marker_found = looking && stuffed && (at_end || (byte1_valid && byte1 != 8'h00));
+    // A position past the end retires the last line without a byte
+    assign retire_end = active_valid && current_usable && !marker && past_end;
     assign offset_sum = {1'b0, byte_offset} + (stuffed ? 5'd2 : 5'd1);
-    assign line_done = push && offset_sum >= line_end;
+    assign line_done = (push && offset_sum >= line_end) || retire_end;
 
     assign window_next = push ? {window[55:0], byte0} : window;
     assign fill_next = fill - {2'b00, consume} + (push ? 7'd8 : 7'd0);
@@ -190,6 +197,7 @@ module fetch_unit
     logic [4:0]   incoming_line_end;
     logic [4:0]   incoming_offset_plus;
     logic         incoming_at_end;
+    logic         incoming_past_end;
     logic [7:0]   incoming_byte0;
     logic [7:0]   incoming_byte1;
     logic         incoming_byte1_valid;
@@ -199,6 +207,7 @@ module fetch_unit
     assign incoming_line_end = incoming_last_line ? 5'd16 - {1'b0, shadow_pad} : 5'd16;
     assign incoming_offset_plus = {1'b0, incoming_byte_offset} + 5'd1;
     assign incoming_at_end = incoming_last_line && incoming_offset_plus == incoming_line_end;
+    assign incoming_past_end = incoming_last_line && {1'b0, incoming_byte_offset} >= incoming_line_end;
     assign incoming_byte0 = incoming_straddle ? 8'hFF : incoming_returned_line[8*incoming_byte_offset +: 8];
     assign incoming_byte1 = incoming_returned_line[8*incoming_offset_plus[3:0] +: 8];
     assign incoming_byte1_valid = incoming_straddle || incoming_byte_offset != 4'd15;
@@ -209,6 +218,7 @@ module fetch_unit
     logic        incoming_push;
     logic        incoming_marker_found;
     logic        incoming_straddle_found;
+    logic        incoming_retire_end;
     logic [4:0]  incoming_offset_sum;
     logic [63:0] incoming_window_next;
     logic [6:0]  incoming_fill_next;
@@ -216,7 +226,8 @@ module fetch_unit
     logic [3:0]  incoming_byte_offset_next;
     logic        incoming_marker_next;
 
-    assign incoming_looking = shadow_fetch && incoming_reading && !incoming_marker && incoming_room;
+    assign incoming_looking = shadow_fetch && incoming_reading && !incoming_marker && incoming_room
+                           && !incoming_past_end;
     assign incoming_stuffed = incoming_byte0 == 8'hFF;
     assign incoming_push = incoming_looking && (!incoming_stuffed
                         || (!incoming_at_end && incoming_byte1_valid && incoming_byte1 == 8'h00));
@@ -224,7 +235,8 @@ module fetch_unit
                                 && (incoming_at_end || (incoming_byte1_valid && incoming_byte1 != 8'h00));
     assign incoming_straddle_found = incoming_looking && incoming_stuffed && !incoming_at_end && !incoming_byte1_valid;
     assign incoming_offset_sum = {1'b0, incoming_byte_offset} + (incoming_stuffed ? 5'd2 : 5'd1);
-    assign shadow_line_done = incoming_push && incoming_offset_sum >= incoming_line_end;
+    assign incoming_retire_end = shadow_fetch && incoming_reading && !incoming_marker && incoming_past_end;
+    assign shadow_line_done = (incoming_push && incoming_offset_sum >= incoming_line_end) || incoming_retire_end;
 
     assign incoming_window_next = incoming_push ? {incoming_window[55:0], incoming_byte0} : incoming_window;
     assign incoming_fill_next = incoming_fill + (incoming_push ? 7'd8 : 7'd0);

@@ -164,7 +164,12 @@ module feeder_top #(
     // Decode partitions
     //
     // The instances are named one by one, because the floorplan places them
-    // by name. A count other than eight changes this list with the floorplan.
+    // by name: u_dec0 to u_dec5 always, g_dec6.u_dec6 and g_dec7.u_dec7 only
+    // where NUM_DECODERS counts them. Counts other than 6 to 8 stop elaboration.
+    if (NUM_DECODERS < 6 || NUM_DECODERS > 8) begin : g_count_unsupported
+        $fatal(1, "feeder_top: NUM_DECODERS is %0d; the RTL supports 6 to 8", NUM_DECODERS);
+    end
+
     decode_part u_dec0 (
         .clk         (clk),
         .rst_n       (part_rst_n[0]),
@@ -267,39 +272,43 @@ module feeder_top #(
         .beat_credit (beat_credit[5])
     );
 
-    decode_part u_dec6 (
-        .clk         (clk),
-        .rst_n       (part_rst_n[6]),
-        .scan_en     (scan_en),
-        .scan_in     (part_scan_in[48 +: 8]),
-        .scan_out    (part_scan_out[48 +: 8]),
-        .seg_valid   (seg_valid[6]),
-        .seg_kind    (seg_kind[12 +: 2]),
-        .seg_data    (seg_data[192 +: 32]),
-        .seg_credit  (seg_credit[6]),
-        .beat_valid  (beat_valid[6]),
-        .beat_kind   (beat_kind[6]),
-        .beat_addr   (beat_addr[120 +: 20]),
-        .beat_data   (beat_data[768 +: 128]),
-        .beat_credit (beat_credit[6])
-    );
+    if (NUM_DECODERS > 6) begin : g_dec6
+        decode_part u_dec6 (
+            .clk         (clk),
+            .rst_n       (part_rst_n[6]),
+            .scan_en     (scan_en),
+            .scan_in     (part_scan_in[48 +: 8]),
+            .scan_out    (part_scan_out[48 +: 8]),
+            .seg_valid   (seg_valid[6]),
+            .seg_kind    (seg_kind[12 +: 2]),
+            .seg_data    (seg_data[192 +: 32]),
+            .seg_credit  (seg_credit[6]),
+            .beat_valid  (beat_valid[6]),
+            .beat_kind   (beat_kind[6]),
+            .beat_addr   (beat_addr[120 +: 20]),
+            .beat_data   (beat_data[768 +: 128]),
+            .beat_credit (beat_credit[6])
+        );
+    end
 
-    decode_part u_dec7 (
-        .clk         (clk),
-        .rst_n       (part_rst_n[7]),
-        .scan_en     (scan_en),
-        .scan_in     (part_scan_in[56 +: 8]),
-        .scan_out    (part_scan_out[56 +: 8]),
-        .seg_valid   (seg_valid[7]),
-        .seg_kind    (seg_kind[14 +: 2]),
-        .seg_data    (seg_data[224 +: 32]),
-        .seg_credit  (seg_credit[7]),
-        .beat_valid  (beat_valid[7]),
-        .beat_kind   (beat_kind[7]),
-        .beat_addr   (beat_addr[140 +: 20]),
-        .beat_data   (beat_data[896 +: 128]),
-        .beat_credit (beat_credit[7])
-    );
+    if (NUM_DECODERS > 7) begin : g_dec7
+        decode_part u_dec7 (
+            .clk         (clk),
+            .rst_n       (part_rst_n[7]),
+            .scan_en     (scan_en),
+            .scan_in     (part_scan_in[56 +: 8]),
+            .scan_out    (part_scan_out[56 +: 8]),
+            .seg_valid   (seg_valid[7]),
+            .seg_kind    (seg_kind[14 +: 2]),
+            .seg_data    (seg_data[224 +: 32]),
+            .seg_credit  (seg_credit[7]),
+            .beat_valid  (beat_valid[7]),
+            .beat_kind   (beat_kind[7]),
+            .beat_addr   (beat_addr[140 +: 20]),
+            .beat_data   (beat_data[896 +: 128]),
+            .beat_credit (beat_credit[7])
+        );
+    end
 
     // Tensor writer
     tensor_writer #(
