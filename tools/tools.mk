@@ -8,6 +8,9 @@ COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl too
 FOUR_STATE_SIM := $(PIN) poppy sim -f {files} --top {top} {plusargs}
 export FOUR_STATE_SIM
 
+# Bench run in four states with one parameter of its top: $(1) file list, $(2) top, $(3) NAME=VALUE, $(4) plusargs
+BENCH_SIM = $(PIN) poppy sim --threads 4 -f $(1) --top $(2) -G $(3) $(4)
+
 # Synthesis of a level: $(1) top, $(2) build folder, $(3) sources, $(4) constraints, $(5) black boxes,
 # $(6) modules kept whole
 define synthesize
