@@ -101,7 +101,7 @@ signoff-design:
 		--out $(BUILD_DIR)/signoff/ci-$(TOP) -j $(SIGNOFF_JOBS)
 
 # Pieces that CI runs
-ci: signoff-design place-part equiv-part early xcheck xcheck-bad switch-check unloaded-outputs
+ci: signoff-design place-part equiv-part early xcheck xcheck-bad switch-check segment-end six-decoders unloaded-outputs
 ifneq ($(wildcard flow/feeder_top.mk),)
 ci: check-floorplan-part check-floorplan-cases
 endif

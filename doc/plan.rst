@@ -18,8 +18,10 @@ Item                            Name
 ==============================  =======================================
 top level and its sign-off      ``feeder_top``
 partition and its sign-off      ``decode_part``
-partition instances             ``u_dec0`` to ``u_dec7``
-number of partitions            ``NUM_DECODERS``, 8
+partition instances             ``u_dec0`` to ``u_dec5``, ``g_dec6.u_dec6``
+                                and ``g_dec7.u_dec7``
+number of partitions            ``NUM_DECODERS``, 8 (the RTL accepts 6 to
+                                8, and the layout is built for 8)
 clock port (both levels)        ``clk``
 clocks                          ``core_clk`` in mode ``func`` (1.111 ns),
                                 ``scan_clk`` in mode ``shift`` (10 ns)

@@ -53,7 +53,8 @@ def command_check(arguments):
         print("check: %-13s FAIL no ingress.txt" % name)
     for folder in folders:
         try:
-            files, _ = expected_files(folder / "ingress.txt", arguments.decoders)
+            files, _ = expected_files(folder / "ingress.txt",
+                                      cases.OWN_DECODERS.get(folder.name, arguments.decoders))
         except ModelError as error:
             print("check: %-13s FAIL %s" % (folder.name, error))
             continue
@@ -82,7 +83,7 @@ def main(argv=None):
     command = commands.add_parser("cases", help="write the test cases")
     command.add_argument("--out", default="tests/cases")
     command.add_argument("--only", nargs="+")
-    command.add_argument("--decoders", type=int, default=8)
+    command.add_argument("--decoders", type=int, default=8, help="decoder count of the cases without one of their own")
     command.set_defaults(handler=command_cases)
 
     command = commands.add_parser("run", help="expected outputs of one ingress file")
@@ -93,7 +94,7 @@ def main(argv=None):
 
     command = commands.add_parser("check", help="compare committed cases with the model")
     command.add_argument("--cases", default="tests/cases")
-    command.add_argument("--decoders", type=int, default=8)
+    command.add_argument("--decoders", type=int, default=8, help="decoder count of the cases without one of their own")
     command.set_defaults(handler=command_check)
 
     arguments = parser.parse_args(argv)

@@ -8,9 +8,9 @@ from pathlib import Path
 
 from .feeder import (ABORTED, BAD_CODE, BAD_MARKER, OK, REJECTED, SHORT, STATUS_NAMES, Beat,
                      FeederModel, parse_ingress)
-from .huffman import ANNEX_K_TABLES, ImageLookup, build_table, compile_image
-from .jpeg import (EOB, LUMA, MCU_COMPONENTS, TABLES_OF, ZRL, ZIGZAG, Block, SegmentEncoder, block_coefficients,
-                   encode_segment)
+from .huffman import ANNEX_K_TABLES, HuffmanTable, ImageLookup, build_table, compile_image
+from .jpeg import (EOB, LUMA, MCU_COMPONENTS, TABLES_OF, ZRL, ZIGZAG, Block, EncodedSegment, SegmentEncoder,
+                   block_coefficients, encode_segment)
 from .packets import (SegmentPlan, Upstream, check_upstream, data_packet, huffman_packet, quant_lines,
                       table_packet, unknown_packet)
 
@@ -1576,6 +1576,122 @@ def long_codes(case):
     case.upstream.send(plans, ahead=8)
 
 
+# Tables with the Annex K luma DC codes for both DC tables and one AC code, end of block as a single zero
+SINGLE_EOB = HuffmanTable(bits=(1,) + (0,) * 15, values=(EOB,))
+DC_ONLY_TABLES = (ANNEX_K_TABLES[0], SINGLE_EOB, ANNEX_K_TABLES[0], SINGLE_EOB)
+
+
+def line_edge_end(case, tables, line, mcus, whole_mcu):
+    """Blocks of DC-only MCUs with a stuffed 0xFF 0x00 across the end of the given line.
+
+    The first 16 x line + 1 bytes hold whole blocks and the first bits of the next one, whose
+    last bits lie in the byte after them. With whole_mcu that next block is the segment's last.
+    Returns the blocks, the encoded segment and the whole blocks before the cut.
+    """
+    rng = case.rng
+    cut = 16 * line + 1
+    for _ in range(20000):
+        blocks = []
+        for component in MCU_COMPONENTS * mcus:
+            size = rng.choice((0, 2, 5, 8, 11, 11, 11))
+            difference = random_value(rng, size)
+            if size == 11 and rng.random() < 0.5:
+                difference = 2047
+            blocks.append(Block(component, difference))
+        encoded = encode_segment(tables, blocks)
+        if len(encoded.data) <= cut or encoded.data[cut - 2:cut] != b"\xff\x00":
+            continue
+        bits = 8 * (encoded.stuffed_end.index(cut) + 1)
+        whole = sum(1 for end in encoded.block_ends if end <= bits)
+        if whole == len(blocks) or not bits < encoded.block_ends[whole] <= bits + 8:
+            continue
+        if whole_mcu == (whole + 1 == len(blocks)):
+            return blocks, encoded, whole
+    raise AssertionError("no stuffed pair across the end of line %d" % line)
+
+
+def hide_past_keep(rest):
+    """Fill the lanes past the last beat's kept bytes with the given bytes."""
+    def edit(beats):
+        beat = beats[-1]
+        count = bin(beat.keep).count("1")
+        hidden = rest[:16 - count]
+        beat.data |= int.from_bytes(hidden, "little") << 8 * count
+    return edit
+
+
+def segment_end(case):
+    upstream = case.upstream
+    tables = DC_ONLY_TABLES
+    load_tables(upstream, compile_image(tables), {0: [1] * 64})
+
+    # The data of the first two segments is typed in. Bytes 15 and 16 are a stuffed
+    # pair, the 16 data bytes before the cut hold eight blocks, and the ninth block
+    # needs three bits of byte 17.
+    data = bytes.fromhex("fdd77e75a77f9f7bfdf7df7f9a63fdff" "00dfd7b83df7e95fefee5a5a5a5a5a5a")
+    upstream.comment("segment end one byte into a line after a stuffed pair, by the stated length")
+    # Give the MCU count by blocks that are never compared, because the typed-in data has no block list
+    placeholder = [Block(component, 0) for component in MCU_COMPONENTS * 2]
+    stated = case.plan(tables, placeholder, 0, 0, encoded=EncodedSegment(data, b"", [], [], []), chunk=32)
+    stated.length = 17
+    case.expect[stated.number] = (SHORT, 8)
+    case.violations["past_length"] += 1
+    upstream.send([stated])
+
+    upstream.comment("the same end by the last data packet, the bytes after it in lanes that are not kept")
+    packet = case.plan(tables, placeholder, 0, 0, encoded=EncodedSegment(data[:17], b"", [], [], []))
+    packet.length = 32
+    packet.edits = {0: hide_past_keep(data[17:])}
+    case.expect[packet.number] = (SHORT, 8)
+    upstream.send([packet])
+
+    # Generated ends at later lines, the whole data sent or the data cut by the packet
+    upstream.comment("stuffed pairs across the ends of lines 2 and 3, then ends where the next block is the last")
+    plans = []
+    for line, mcus, whole_mcu, by_packet in ((2, 3, False, False), (3, 4, False, True), (2, 2, True, False),
+                                              (3, 3, True, True)):
+        blocks, encoded, whole = line_edge_end(case, tables, line, mcus, whole_mcu)
+        plan = case.plan(tables, blocks, 0, 0, encoded=encoded)
+        cut = 16 * line + 1
+        if by_packet:
+            plan.data = encoded.data[:cut]
+            plan.length = 16 * (line + 2)
+            plan.pieces = [plan.data]
+            plan.edits = {0: hide_past_keep(encoded.data[cut:])}
+        else:
+            plan.length = cut
+            case.violations["past_length"] += 1
+        case.expect[plan.number] = (SHORT, whole)
+        plans.append(plan)
+    case.keep(plans)
+    upstream.send(plans)
+
+
+def six_decoders(case):
+    upstream = case.upstream
+    tables = ANNEX_K_TABLES
+    load_tables(upstream, compile_image(tables), annex_k_quant())
+
+    # Every base has a different value in address bits 19 to 12, so that a wrong bit there shows
+    upstream.comment("one segment alone, which decoder 0 takes")
+    alone = case.plan(tables, case.blocks(MEDIUM, 4), base=0xC3A40)
+    upstream.send([alone])
+    case.expect_idle()
+
+    upstream.comment("one segment of 8,192 bytes open on every decoder")
+    big = []
+    for index in range(case.decoders):
+        plan = case.plan(tables, case.blocks(MEDIUM, 6), base=0x5A000 + 0x17010 * index)
+        plan.data = pad_to_line(plan.data, 8192)
+        plan.length = 8192
+        big.append(plan)
+    assert first_placement(big, case.decoders) == list(range(case.decoders))
+    for plan in big:
+        upstream.describe(plan)
+    upstream.send()
+    case.keep(alone, big)
+
+
 CASES = {
     "workload": (workload, 1),
     "sparse": (sparse, 2),
@@ -1588,7 +1704,12 @@ CASES = {
     "quant_reload": (quant_reload, 8),
     "long_codes": (long_codes, 9),
     "switch": (switch, 11),
+    "segment_end": (segment_end, 12),
+    "six_decoders": (six_decoders, 13),
 }
+
+# Cases made for a decoder count of their own, whatever count the others take
+OWN_DECODERS = {"six_decoders": 6}
 
 
 def generate(out, names=None, decoders=8):
@@ -1596,7 +1717,7 @@ def generate(out, names=None, decoders=8):
     for name in names or CASES:
         build, seed = CASES[name]
         print("cases: %-13s building" % name, flush=True)
-        case = Case(name, seed, decoders)
+        case = Case(name, seed, OWN_DECODERS.get(name, decoders))
         build(case)
         outcome, beats = case.write(Path(out) / name)
         stats = outcome.stats

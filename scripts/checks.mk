@@ -1,6 +1,6 @@
 # Own checks
 
-.PHONY: own-checks own-checks-part check-scripts switch-check \
+.PHONY: own-checks own-checks-part check-scripts switch-check segment-end six-decoders \
 	scan-shift-part utilization-part vt-share-part hold-share-part \
 	scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
 	hold-share-final-part hold-share-top clock-arrivals clock-correlation flat-timing \
@@ -81,7 +81,7 @@ hold-share-part: $(PART_BUILD)/$(PART).def
 
 # Checks of the final layouts of both levels
 # Their inputs come from the sign-off runs, so a missing one fails in the script rather than starting a build.
-own-checks: xcheck switch-check scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
+own-checks: xcheck switch-check segment-end six-decoders scan-shift-final-part scan-shift-top utilization-final-part utilization-top vt-share-final \
 	hold-share-final-part hold-share-top clock-arrivals clock-correlation flat-timing unloaded-final-part unloaded-final-top
 
 # Four-state reset check of the RTL, and its failure when reset is released too early
@@ -108,6 +108,62 @@ switch-check:
 	@$(SWITCH_DIR)/obj/switch_tb +test=switch +period_ns=1.111 >$(SWITCH_DIR)/run.log 2>&1; status=$$?; \
 		grep -E '^(switch|summary|BENCH)' $(SWITCH_DIR)/run.log; \
 		test $$status -eq 0 && grep -q '^BENCH PASS' $(SWITCH_DIR)/run.log
+
+# Judge a bench run from its exit code and log: $(1) check name, $(2) log, $(3) line that the log must hold
+define bench_verdict
+	status=$$?; grep -E '^(feeder_tb: bench|FAULT|summary|BENCH)' $(2); \
+		test $$status -eq 0 && grep -q '^$(3)' $(2) && ! grep -q '^FAULT' $(2) && grep -q '^BENCH PASS' $(2) \
+		|| { echo "$(1): FAIL, see $(2)"; exit 1; }
+endef
+
+# Segment ends one byte into a line after a stuffed pair, checked by run segment_end
+# The sign-off bench takes twelve runs at most and the design description has
+# twelve, so this run is built and judged here, in both simulators.
+SEGMENT_END_DIR := $(BUILD_DIR)/bench/segment_end
+segment-end:
+	@mkdir -p $(SEGMENT_END_DIR)
+	@python3 -c "import glob, json; design = json.load(open('design.json')); \
+		print('\n'.join(design['files'] + sorted(glob.glob('sram/*.sv')) + design['bench']['files']))" \
+		>$(SEGMENT_END_DIR)/files.f
+	@echo "segment-end: building the bench"
+	@$(PIN) verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module feeder_tb \
+		--Mdir $(SEGMENT_END_DIR)/obj -o feeder_tb -f $(SEGMENT_END_DIR)/files.f >$(SEGMENT_END_DIR)/build.log 2>&1 \
+		|| { tail -20 $(SEGMENT_END_DIR)/build.log; exit 1; }
+	@echo "segment-end: running +test=segment_end"
+	@$(SEGMENT_END_DIR)/obj/feeder_tb +test=segment_end +period_ns=1.111 >$(SEGMENT_END_DIR)/run.log 2>&1; \
+		$(call bench_verdict,segment-end,$(SEGMENT_END_DIR)/run.log,feeder_tb: bench built for 8 decoders)
+	@echo "segment-end: running +test=segment_end in four states"
+	@$(call BENCH_SIM,$(SEGMENT_END_DIR)/files.f,feeder_tb,DECODERS=8,+test=segment_end +period_ns=1.111) \
+		>$(SEGMENT_END_DIR)/four_state.log 2>&1; \
+		$(call bench_verdict,segment-end,$(SEGMENT_END_DIR)/four_state.log,feeder_tb: bench built for 8 decoders)
+
+# The top at six decoders, the smallest count that it accepts, checked by run six_decoders
+# The sign-off bench may not override the design's parameters, so tb/feeder_tb.sv
+# leaves the count of its dut at the default, and this check compiles a copy of it
+# that passes DECODERS on. The run goes through both simulators, because an
+# out-of-range select at six decoders shows in the first one alone.
+SIX_DECODERS_DIR := $(BUILD_DIR)/bench/six_decoders
+six-decoders:
+	@mkdir -p $(SIX_DECODERS_DIR)
+	@python3 -c "import glob, json, sys; design = json.load(open('design.json')); \
+		bench = open('tb/feeder_tb.sv').read(); instance = '    feeder_top dut (\n'; \
+		bench.count(instance) == 1 or sys.exit('six-decoders: tb/feeder_tb.sv has no single dut instance'); \
+		copy = '$(SIX_DECODERS_DIR)/feeder_tb.sv'; \
+		open(copy, 'w').write(bench.replace(instance, '    feeder_top #(.NUM_DECODERS(DECODERS)) dut (\n')); \
+		files = design['files'] + sorted(glob.glob('sram/*.sv')) + design['bench']['files']; \
+		print('\n'.join(copy if path == 'tb/feeder_tb.sv' else path for path in files))" \
+		>$(SIX_DECODERS_DIR)/files.f
+	@echo "six-decoders: building the bench with DECODERS=6"
+	@$(PIN) verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module feeder_tb -GDECODERS=6 \
+		--Mdir $(SIX_DECODERS_DIR)/obj -o feeder_tb -f $(SIX_DECODERS_DIR)/files.f >$(SIX_DECODERS_DIR)/build.log 2>&1 \
+		|| { tail -20 $(SIX_DECODERS_DIR)/build.log; exit 1; }
+	@echo "six-decoders: running +test=six_decoders"
+	@$(SIX_DECODERS_DIR)/obj/feeder_tb +test=six_decoders +period_ns=1.111 >$(SIX_DECODERS_DIR)/run.log 2>&1; \
+		$(call bench_verdict,six-decoders,$(SIX_DECODERS_DIR)/run.log,feeder_tb: bench built for 6 decoders)
+	@echo "six-decoders: running +test=six_decoders in four states"
+	@$(call BENCH_SIM,$(SIX_DECODERS_DIR)/files.f,feeder_tb,DECODERS=6,+test=six_decoders +period_ns=1.111) \
+		>$(SIX_DECODERS_DIR)/four_state.log 2>&1; \
+		$(call bench_verdict,six-decoders,$(SIX_DECODERS_DIR)/four_state.log,feeder_tb: bench built for 6 decoders)
 
 scan-shift-final-part:
 	$(call run_check,scan_shift_final_part,$(scan_shift) --netlist $(PART_FINAL_NETLIST) --top $(PART) --chains 8 \

@@ -1,13 +1,14 @@
 // Feeder top-level testbench
 
-module feeder_tb;
+module feeder_tb #(
+    parameter int DECODERS = 8
+);
 
     timeunit 1ns;
     timeprecision 1ps;
 
     import feeder_tb_pkg::*;
 
-    localparam int DECODERS             = 8;
     localparam int SCAN_WIDTH           = 8 * DECODERS + 8;
     localparam int INITIAL_RESET_CYCLES = 16;
     localparam int STALL_LIMIT          = 20000;
@@ -905,6 +906,7 @@ module feeder_tb;
         case_folder = {"tests/cases/", test_name};
         $display("feeder_tb: run %s, seed %0d, tvalid gaps %s, back-pressure %s",
                  test_name, seed, gaps ? "on" : "off", backpressure ? "on" : "off");
+        $display("feeder_tb: bench built for %0d decoders", DECODERS);
         if (test_name == "") begin
             fault("no run named, expected +test=<run>");
             end_run();
