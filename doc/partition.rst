@@ -155,7 +155,9 @@ Segment data words are collected in a 128-bit line register, four words a
 line, and the line goes to the engine (``line_*``) in the cycle after its
 fourth word. A select or a close that arrives while a line is partly filled
 hands that line over first. The first word of a line clears the other three
-lanes, so the bytes of a partial line beyond the segment's data are zero.
+lanes, so the words of a partial line beyond the segment's data are zero. The
+bytes past the data within its last word are not cleared, and the fetch unit
+stops before them.
 A close reaches the engine one cycle later than a line would, so
 ``close_valid`` never comes in the same cycle as a line of its own segment,
 even when two closes follow each other. Huffman table words use the same line

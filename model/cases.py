@@ -1620,6 +1620,101 @@ def hide_past_keep(rest):
     return edit
 
 
+def dc_blocks(case, mcus):
+    rng = case.rng
+    return [Block(component, random_value(rng, rng.choice((0, 2, 5, 8, 11)))) for component in MCU_COMPONENTS * mcus]
+
+
+# Cycles that a decoder takes for a DC-only block, output included, with some margin
+BLOCK_CYCLES = 16
+
+
+def resumed_line_edge(case, tables, mcus, first_line):
+    """Blocks of DC-only MCUs, then an MCU whose first DC difference of 2,047 puts a 0xFF on byte 15 of a line.
+
+    The code of that DC is eight ones and a zero, and the last eight of its eleven magnitude
+    ones make the 0xFF, so the stuffed 0x00 opens the next line. Its EOB is the first bit
+    after the 0xFF. Returns the blocks, the encoded segment and the line of the 0xFF.
+    """
+    rng = case.rng
+    for _ in range(20000):
+        blocks = dc_blocks(case, rng.randint(*mcus))
+        whole = len(blocks)
+        blocks.append(Block(LUMA, 2047))
+        blocks.extend(Block(component, 0) for component in MCU_COMPONENTS[1:])
+        encoded = encode_segment(tables, blocks)
+        start = encoded.block_ends[whole - 1]
+        if start % 8 != 4:
+            continue
+        ones = (start + 12) // 8
+        position = encoded.stuffed_end[ones] - 2
+        if position % 16 == 15 and position // 16 >= first_line and encoded.data[position:position + 2] == b"\xff\x00":
+            assert encoded.block_ends[whole] == 8 * ones + 9
+            return blocks, encoded, position // 16
+    raise AssertionError("no 0xFF at the end of a line after an MCU")
+
+
+def resumed_end(case, tables, by_packet):
+    """Fillers on seven decoders, then a segment and its partner on the last one.
+
+    The segment's data ends with a stuffed 0x00 alone in its last line, after a 0xFF on byte 15 of
+    the line before. The segment is switched out for its partner before it reaches its end, and it
+    is resumed once an empty last packet (by length) or a last packet of one byte (by packet)
+    closes it.
+    """
+    upstream = case.upstream
+    fillers = []
+    for _ in range(case.decoders - 1):
+        plan = case.plan(tables, dc_blocks(case, 1), 0, 0)
+        plan.length = 16 * 448
+        fillers.append(plan)
+
+    # A segment that never ran starts only with 8 lines or its close, so the 0xFF is on line 7 or later
+    blocks, encoded, line = resumed_line_edge(case, tables, (16, 24), THRESHOLD_LINES - 1)
+    resumed = case.plan(tables, blocks, 0, 0, encoded=encoded)
+    end = 16 * line + 17
+    resumed.length = end
+    after_end = bytes([0x5A]) * 15
+    if by_packet:
+        resumed.data = encoded.data[:end]
+        resumed.pieces = [encoded.data[start:min(start + 64, end - 1)] for start in range(0, end - 1, 64)]
+        resumed.pieces.append(encoded.data[end - 1:end])
+        resumed.edits = {len(resumed.pieces) - 1: hide_past_keep(after_end)}
+    else:
+        # The 1-byte line goes in a whole-line packet before the close, its other bytes past the length.
+        # The last line written of an open segment is not read and the second window takes at most
+        # 8 bytes, so only then can the second window meet the 0xFF.
+        resumed.data = encoded.data[:end] + after_end
+        resumed.pieces = [resumed.data[start:start + 64] for start in range(0, len(resumed.data), 64)]
+        resumed.pieces.append(b"")
+        case.violations["past_length"] += 1
+    case.expect[resumed.number] = (SHORT, len(blocks) - 6)
+    partner = case.plan(tables, dc_blocks(case, 8), 0, 0, chunk=16)
+    placement = first_placement(fillers + [resumed, partner], case.decoders)
+    assert placement == list(range(case.decoders)) + [case.decoders - 1], placement
+    for plan in fillers + [resumed, partner]:
+        upstream.describe(plan)
+    case.interleave(fillers)
+
+    # Send the segment up to its close
+    while resumed.cursor < len(resumed.pieces) - 1:
+        upstream.packet(resumed)
+
+    # Hand the partial line over with the partner's first select, and let the segment wait before the
+    # 0xFF at the start of an MCU. The partner is not ready with one line, so it takes over only once
+    # it closes.
+    if not by_packet:
+        upstream.packet(partner)
+        upstream.wait(BLOCK_CYCLES * len(blocks) + 300)
+    while unsent([partner]):
+        upstream.packet(partner)
+
+    # Close the segment once its partner has finished
+    upstream.wait(BLOCK_CYCLES * len(partner.blocks) + 300)
+    upstream.packet(resumed)
+    case.keep(fillers, [resumed, partner])
+
+
 def segment_end(case):
     upstream = case.upstream
     tables = DC_ONLY_TABLES
@@ -1665,6 +1760,16 @@ def segment_end(case):
         plans.append(plan)
     case.keep(plans)
     upstream.send(plans)
+
+    # Segments resumed at a stuffed pair across the edge of their last line
+    case.expect_idle()
+    upstream.comment("resumed by length: the segment waits before a 0xFF on byte 15, its partner runs, "
+                     "then an empty packet closes it with the stuffed 0x00 alone in its last line")
+    resumed_end(case, tables, by_packet=False)
+    case.expect_idle()
+    upstream.comment("resumed by packet: the last packet carries the stuffed 0x00, the bytes after it in lanes "
+                     "that are not kept")
+    resumed_end(case, tables, by_packet=True)
 
 
 def six_decoders(case):
