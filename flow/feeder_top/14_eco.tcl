@@ -22,6 +22,25 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Find the signal nets of every new, moved or resized cell
+proc changed_nets {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    return $changed
+}
+
 # Extract the wires, and read them back for both corners, since repairs time by what they read
 extract_wires $build_dir/13_route_detail.spef
 foreach corner {SS FF} {
@@ -118,20 +137,7 @@ join_groups
 detailed_placement
 
 # Take the wires off every net of a new, moved or resized cell, and off every net with a violation
-set changed $faulty
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
+set changed [dict merge $faulty [changed_nets $before]]
 set rewired 0
 foreach net [dict values $changed] {
     if {[$net getWire] ne "NULL"} {
@@ -177,6 +183,50 @@ if {$markers > max(2 * $markers_before, $markers_before + 50)} {
 } else {
     layout_end_trial 1
 }
+
+# Repair the nets that the ECO's own route left over a limit, and route them again
+# Nets of new repair buffers are judged on estimated wires before they are
+# routed. A BUFx10 that the setup repair added drove 131 um of new wire on a
+# low layer, so two pins of the gather units' chain came out 0.1 and 1.1 ps
+# over the 320 ps slew limit at SS once extracted (run release-1.3). Each
+# round extracts the routed ECO and stops when no net is over a limit.
+for {set round 1} {$round <= 2} {incr round} {
+    extract_wires $build_dir/14_eco_round$round.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build_dir/14_eco_round$round.spef
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_limited_nets "after the ECO's route, round $round"
+    set repaired [dict size [changed_nets $before]]
+    if {$repaired} {
+        join_groups
+        detailed_placement
+    }
+    set changed [changed_nets $before]
+    foreach net [dict values $changed] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    if {$repaired} {
+        puts "route: [dict size $changed] nets changed in round $round, routed again"
+        detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 {*}[layout_route_time_limit 1800] -verbose 1
+        layout_finish_route
+    }
+    filler_placement $filler_cells
+    check_placement
+    global_connect
+    if {!$repaired} {
+        break
+    }
+}
+set markers [layout_count_violations $build_dir/reports/eco_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 puts "route: $markers router violations, $antennas antenna violations after the ECO"
 
