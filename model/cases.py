@@ -511,6 +511,17 @@ def starved_segments(case, tables):
     case.keep(starved)
 
 
+# Rounds of the finished-open check, two for each context slot, the cycles that the slot scan takes
+# to pass every slot, and the wait for a one-MCU decode and two such passes
+FINISHED_OPEN_ROUNDS = 64
+SCAN_PASS = 64
+FINISHED_OPEN_WAIT = 200
+
+# Cycles between descriptors, so that the decoder choice, which reads free line counts three cycles
+# old, sees the reservation of the one before
+CHOICE_DELAY = 4
+
+
 def sparse(case):
     blocks = [case.blocks(SPARSE, 7) for _ in range(64)]
     tables = tables_for([b for group in blocks for b in group], max_length=8)
@@ -527,25 +538,61 @@ def sparse(case):
     # numbers wrap. The blocks are drawn from the ones above, whose symbols the
     # tables hold.
     case.expect_idle()
-    # Pad each one to the switch threshold, so that a slot whose line count survives its release
-    # looks ready again at once.
-    case.upstream.comment("checks: 64 one-MCU segments of 8 lines a decoder, so that every context slot is reused")
+    case.upstream.comment("checks: one-MCU segments that reuse every context slot, each decoded while it is open "
+                          "and holds 8 unread lines or more")
     pool = {component: [block for group in blocks for block in group if block.component == component]
             for component in set(MCU_COMPONENTS)}
-    small = []
-    for _ in range(64 * case.decoders):
+
+    def one_mcu(lines=None, length=None):
         group = [case.rng.choice(pool[component]) for component in MCU_COMPONENTS]
         plan = case.plan(tables, group)
-        plan.data = pad_to_line(plan.data, 16 * THRESHOLD_LINES)
-        plan.length = len(plan.data)
-        small.append(plan)
+        if lines:
+            plan.data = pad_to_line(plan.data, 16 * lines)
+            plan.length = length or len(plan.data)
+        return plan
+
+    # Each round leaves a decoded segment open with the threshold of unread lines on every decoder
+    # but the last. Such a finished slot must not be read again before its close, or its done would
+    # leave before its data. A closed segment then goes to every decoder, the last one first, because
+    # it reserves more lines than the open ones and all of them are described before any is released.
+    # Its read holds the slot scan for a cycle, so that the scan meets the waiting slot in cycles of
+    # both parities, and its close comes with its eighth line and can meet that read. A round takes a
+    # pair of slots, and the single segments halfway move the waiting ones to the other slot of each
+    # pair.
+    small = []
+    for round_number in range(FINISHED_OPEN_ROUNDS):
+        if round_number == FINISHED_OPEN_ROUNDS // 2:
+            single = [one_mcu() for _ in range(case.decoders)]
+            case.upstream.send(single, ahead=8)
+            case.upstream.wait(FINISHED_OPEN_WAIT)
+            small.extend(single)
+        waiting = [one_mcu(THRESHOLD_LINES + 4) for _ in range(case.decoders - 1)]
+        for plan in waiting:
+            plan.pieces = [plan.data[:64], plan.data[64:128], plan.data[128:176], plan.data[176:]]
+            case.upstream.describe(plan)
+            case.upstream.packet(plan)
+        for _ in range(2):
+            for plan in waiting:
+                case.upstream.packet(plan)
+        case.upstream.wait(FINISHED_OPEN_WAIT)
+        closed = [one_mcu(THRESHOLD_LINES, 16 * (THRESHOLD_LINES + 5)) for _ in range(case.decoders)]
+        for plan in closed:
+            case.upstream.describe(plan)
+            case.upstream.wait(CHOICE_DELAY)
+        for plan in closed:
+            while unsent([plan]):
+                case.upstream.packet(plan)
+        case.upstream.wait(2 * SCAN_PASS)
+        for plan in waiting:
+            case.upstream.packet(plan)
+        case.upstream.wait(SCAN_PASS)
+        small.extend(waiting + closed)
+
     # Close with one segment of a single line on each decoder, whose second window reaches the
     # last line of a closed segment
-    for _ in range(case.decoders):
-        group = [case.rng.choice(pool[component]) for component in MCU_COMPONENTS]
-        small.append(case.plan(tables, group))
-    case.keep(small)
-    case.upstream.send(small, ahead=8)
+    last = [one_mcu() for _ in range(case.decoders)]
+    case.keep(small, last)
+    case.upstream.send(last, ahead=8)
 
 
 def errors(case):
