@@ -538,8 +538,6 @@ def sparse(case):
     # numbers wrap. The blocks are drawn from the ones above, whose symbols the
     # tables hold.
     case.expect_idle()
-    case.upstream.comment("checks: one-MCU segments that reuse every context slot, each decoded while it is open "
-                          "and holds 8 unread lines or more")
     pool = {component: [block for group in blocks for block in group if block.component == component]
             for component in set(MCU_COMPONENTS)}
 
@@ -550,6 +548,20 @@ def sparse(case):
             plan.data = pad_to_line(plan.data, 16 * lines)
             plan.length = length or len(plan.data)
         return plan
+
+    # Pad each one to the switch threshold, so that a slot whose line count survives its release
+    # looks ready again at once. Descriptor, data and close follow each other within a few cycles.
+    case.upstream.comment("checks: 64 one-MCU segments of 8 lines a decoder, so that every context slot is reused")
+    reuse = [one_mcu(THRESHOLD_LINES) for _ in range(64 * case.decoders)]
+    # Close with one segment of a single line on each decoder, whose second window reaches the
+    # last line of a closed segment
+    reuse.extend(one_mcu() for _ in range(case.decoders))
+    case.keep(reuse)
+    case.upstream.send(reuse, ahead=8)
+
+    case.expect_idle()
+    case.upstream.comment("checks: one-MCU segments that reuse every context slot, each decoded while it is open "
+                          "and holds 8 unread lines or more")
 
     # Each round leaves a decoded segment open with the threshold of unread lines on every decoder
     # but the last. Such a finished slot must not be read again before its close, or its done would
@@ -588,8 +600,6 @@ def sparse(case):
         case.upstream.wait(SCAN_PASS)
         small.extend(waiting + closed)
 
-    # Close with one segment of a single line on each decoder, whose second window reaches the
-    # last line of a closed segment
     last = [one_mcu() for _ in range(case.decoders)]
     case.keep(small, last)
     case.upstream.send(last, ahead=8)
