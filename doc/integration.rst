@@ -7,8 +7,8 @@ L-shaped, so that the NPU tensor buffer can take its northeast corner, and it
 is delivered as the views that ``make handoff`` writes to ``build/handoff``.
 These notes are for you if you place it. The ports and protocols are given in
 the feeder interface page, and the floorplan, clocking and budgets in the
-plan. The figures of this page come from release 1.2 (commit ``a968ab6``,
-run release-1.2): its ``make handoff`` built the views from the layouts
+plan. The figures of this page come from release 1.3 (commit ``1ded404``,
+run release-1.3): its ``make handoff`` built the views from the layouts
 that its ``make signoff`` signed off. A figure that names another run comes
 from that run's record.
 
@@ -87,21 +87,21 @@ the middle channel and spreads east and west along the middle line. The
 specification limits the insertion delay to 595 ps at every register and
 SRAM clock pin through both levels, so that the tensor port's registers can
 be matched to the NPU's tree. Match your tree to the arrivals at those port
-registers. The flat extracted run on the hand-off views of release 1.2
-(commit ``a968ab6``, run release-1.2) gives them as follows, without
+registers. The flat extracted run on the hand-off views of release 1.3
+(commit ``1ded404``, run release-1.3) gives them as follows, without
 derates:
 
 ==========================================  =================  =================
 Pins                                        SS                 FF
 ==========================================  =================  =================
-tensor and completion port registers (560)  478.6 to 526.0 ps  317.4 to 354.9 ps
-every register and SRAM clock pin (49,137)  up to 531.7 ps     up to 359.5 ps
-spread across both levels                   80.3 ps            65.0 ps
-spread inside a partition                   at most 52 ps      at most 30 ps
+tensor and completion port registers (560)  464.0 to 508.5 ps  318.9 to 346.0 ps
+every register and SRAM clock pin (49,137)  up to 534.3 ps     up to 378.6 ps
+spread across both levels                   91.6 ps            85.8 ps
+spread inside a partition                   at most 44.8 ps    at most 23.5 ps
 ==========================================  =================  =================
 
-The latest arrival at the tensor port registers is 526.0 ps at SS and
-354.9 ps at FF. The port registers are the 560 registers that drive the
+The latest arrival at the tensor port registers is 508.5 ps at SS and
+346.0 ps at FF. The port registers are the 560 registers that drive the
 559 ``tbuf_*`` and ``cpl_*`` outputs. The hand-off parasitics are the
 sign-off's extraction of the same layouts, net for net, so these are also
 the arrivals that the sign-off and the own clock arrival check read: there
@@ -115,14 +115,14 @@ smallest input slew the models give:
 ===============  =================  =================  =================
 Model            SS                 TT                 FF
 ===============  =================  =================  =================
-``feeder_top``   436.9 to 516.0 ps  341.8 to 407.6 ps  288.2 to 352.7 ps
-``decode_part``  188.1 to 231.5 ps  142.6 to 173.8 ps  116.7 to 141.2 ps
+``feeder_top``   427.5 to 518.0 ps  336.0 to 420.2 ps  286.4 to 371.7 ps
+``decode_part``  152.7 to 186.9 ps  114.8 to 136.8 ps  93.3 to 110.1 ps
 ===============  =================  =================  =================
 
 These are rising-edge figures. The partition's count from its own clock pin,
-which the top's tree reaches 259.1 to 282.1 ps after the feeder's clock pin
-at SS and 175.4 to 195.3 ps at FF (the final stage's listing, run
-release-1.2).
+which the top's tree reaches 284.5 to 306.4 ps after the feeder's clock pin
+at SS and 197.0 to 218.6 ps at FF (the final stage's listing, run
+release-1.3).
 
 Port budgets
 ------------
@@ -152,7 +152,7 @@ The feeder's power mesh is on M8 and M9. On M8, pairs of 1.6 um straps
 repeat every 10.8 um. On M9, 1.6 um straps of ``VDD`` and ``VSS`` alternate
 2.7 um apart, so each rail has a strap every 5.4 um, and these M9 straps
 are the supply pins of the abstract, none of them in the notch. The
-abstract of release 1.2 has 240 M9 straps, 120 of each rail.
+abstract of release 1.3 has 240 M9 straps, 120 of each rail.
 
 The specification allows 3% of static IR drop per rail, and in a hierarchy
 the drops of the levels add. The feeder's 3% is split as 0.5% in the
@@ -161,7 +161,7 @@ drop in your grid from the supply to those pads is outside the feeder's
 budget, so you must hold it to what your chip's limit leaves after the
 feeder's 3%. Sign-off measured 0.38% on ``VDD`` and 0.28% on ``VSS`` in the
 partition, and 1.43% on ``VDD`` and 1.93% on ``VSS`` at the top with the
-bump plan below (run release-1.2; the plan comes from run ir-top-grid).
+bump plan below (run release-1.3; the plan comes from run ir-top-grid).
 
 Bump plan
 ~~~~~~~~~
@@ -257,7 +257,7 @@ flop has only an inverted output, so a chain inverts once for each scan flop,
 and the port registers do not invert. Hold ``scan_en`` at 0 in mission mode.
 The lengths below were traced through the final netlists of both levels by
 the scan shift check, which also shifted a pattern through every chain
-(run release-1.2).
+(run release-1.3).
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,7 @@ Note these limits of the views and of what was read back:
 * ASAP7 has one set of extraction rules, so the three parasitics files of a
   level come from the same extraction.
 * No router was run against the abstracts, the GDS files of ``make
-  handoff`` had no DRC or LVS of their own (in release-1.2 the sign-off ran
+  handoff`` had no DRC or LVS of their own (in release-1.3 the sign-off ran
   those on the same layouts and passed), and the hand-off netlists were not
   simulated.
 * The models were not compared with a flat timing run. Sign-off does not

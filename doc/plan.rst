@@ -240,7 +240,9 @@ build with this placement the skew through both levels fell from 98.8 to
 80.3 ps at SS and from 84.9 to 65.0 ps at FF, and the insertion delay from
 543.3 to 531.7 ps, all read on the sign-off's parasitics (run
 clock-correlation), and the release run gave the same figures (run
-release-1.2).
+release-1.2). The layouts of release 1.3, built from its mended RTL, read
+91.6 ps at SS and 85.8 ps at FF, with an insertion delay of 534.3 ps (run
+release-1.3).
 
 The flow's clock figures are the sign-off's. Every routed layout is
 extracted as the sign-off extracts it, and skew is counted from the earliest

@@ -8,6 +8,86 @@ hand-off views with ``make handoff``. Its figures are recorded in runs/ under
 the run's name and in runs/signoff.csv. A tag may mark the commit, but these
 notes and the README name the commit itself.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``1ded404``, built by run release-1.3 (``make signoff
+CPUS=0-14 SIGNOFF_FLAGS=--record`` and then ``make handoff CPUS=0-14`` in a
+new clone made at that commit, with nothing changed between them). Later
+commits change tests, documents and records only.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The fetch unit ends a closed segment's data at a read position at or past
+  the end of its last line, in the active and the prefetch window. Before,
+  a segment whose data ended one byte into a ring line right after a
+  stuffed pair across the line edge was decoded with the byte after its end,
+  which gave an extra block, ``BAD_CODE`` where ``SHORT`` is due, or ``OK``
+  for a truncated segment.
+- ``feeder_top`` places exactly ``NUM_DECODERS`` partitions and refuses a
+  count outside 6 to 8 at elaboration. Partitions 6 and 7 are now the
+  instances ``g_dec6.u_dec6`` and ``g_dec7.u_dec7``. Before, a count of 6
+  still placed eight, and two of them wrote over the address bits of links
+  0 and 1.
+- The runs ``segment_end`` and ``six_decoders`` (``make segment-end``,
+  ``make six-decoders``) test the two mends. ``sparse`` holds finished
+  segments open in every slot of decoders 0 to 6.
+- The top's ECO extracts its own route, repairs the nets that it left over
+  a slew or load limit and routes them again.
+
+Signed off
+~~~~~~~~~~
+
+Both levels gave SIGNOFF PASS (``decode_part`` 27 checks, ``feeder_top``
+28 checks, with ``lock`` run on its own in the working checkout) and every
+own check passed.
+
+======================================  =====================  =====================
+Figure                                  Release 1.3            Release 1.2
+======================================  =====================  =====================
+top setup and hold slack                +30.4 ps, +9.8 ps      +19.9 ps, +10.6 ps
+partition setup and hold slack          +155.9 ps, +7.7 ps     +159.1 ps, +9.5 ps
+flat setup and hold slack               +30.4 ps, +6.9 ps      +19.6 ps, +7.4 ps
+insertion through both levels, SS       534.3 ps               531.7 ps
+skew through both levels, SS and FF     91.6 ps, 85.8 ps       80.3 ps, 65.0 ps
+partition skew                          44.8 ps                52 ps
+latest tensor port register, SS and FF  508.5 ps, 346.0 ps     526.0 ps, 354.9 ps
+top clock slew, TT                      38.2 ps                54.3 ps
+static drop, top, pads                  1.43% VDD, 1.93% VSS   1.43% VDD, 1.93% VSS
+static drop, partition                  0.38% VDD, 0.28% VSS   0.38% VDD, 0.28% VSS
+hold buffers, top and partition         2.94%, 2.61%           3.09%, 2.97%
+SLVT share                              7.4% of cells          7.8% of cells
+mutants, top                            90% (control 80%)      93% (control 90%)
+mutants, partition                      90% (control 95%)      90% (control 95%)
+throughput                              481.1                  481.1
+======================================  =====================  =====================
+
+The partition's hold slack of +7.7 ps is in mode ``shift`` (``scan_en`` to a
+port register); in mode ``func`` it is +9.5 ps. The mutant figures are
+those of the release run, on the cases of the release commit. The one-point
+drop model was not run on the release 1.3 layout.
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- The skew through both levels rose to 91.6 ps at SS and 85.8 ps at FF
+  (limit 100 ps). The latest register is one of link 3's completion
+  records, driven directly by their gate at the end of a 16-buffer branch
+  (run release-1.3). The tree was not changed in this release.
+- The placed tree's estimate still misses the routed tree (64.0 ps of skew
+  at FF placed against 86.5 ps routed), for the cause traced in run
+  clock-correlation.
+- The runs ``segment_end`` and ``six_decoders`` are own checks outside the
+  sign-off bench, so sign-off's mutants and coverage do not count them, and
+  top mutant 92, which ``segment_end`` catches, survives sign-off.
+- Six sign-off mutants survive at the top and four in the partition, each
+  listed with its reason in doc/verification.rst. With the ``sparse`` case
+  of commit ``fdd9d02`` and later the top gives 93% (control 80%, run
+  mutants-1.3).
+- The drop rests on the bump plan of the integration notes. Other bump
+  sites need the drop checked again.
+
 Release 1.2
 -----------
 

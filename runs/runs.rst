@@ -494,3 +494,36 @@ macros included.
      - DRC and LVS pass
      - 239,314 and 18,580 (dies)
      - 85.2% of the L, 54.6%
+   * - release-1.3
+     - 2026-12-25
+     - both
+     - make signoff in a new clone of 7ca9853 (top electrical failed on two pins 1.1 and 0.1 ps over the slew limit), then in a new clone of 1ded404, whose ECO repairs its own route's nets, and make handoff: SIGNOFF PASS at both levels, every own check passed, recorded; skew 91.6 ps SS, 85.8 ps FF, insertion 534.3 ps
+     - +30.4 top, +155.9 partition, +30.4 flat
+     - 0
+     - +9.8 top, +6.9 flat, at FF
+     - n/a
+     - DRC and LVS pass
+     - 239,314 and 18,580 (dies)
+     - 85.1% of the L, 54.5%
+   * - bench-sparse2
+     - 2026-12-25
+     - top
+     - sign-off --only bench,coverage of the top with both parts of sparse (fdd9d02): 15 of 15 bench items, 100% of lines and branches, 9.9 s of simulation, sparse 70,659 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mutants-1.3
+     - 2026-12-25
+     - both
+     - make signoff-design on fdd9d02: lock, design, bench, mutants and coverage pass at both levels; partition 90% and 95%, top 93% and 80% (survivors 16, 20, 92, 93, 98, 109)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
